@@ -1,0 +1,300 @@
+==========================================
+Ilkley-CIP interface and register map
+==========================================
+
+.. sectnum::
+
+Ilkley-CIP exchanges data with entropy decoding on its west edge, with the
+luma partition on its north edge and with the loop filters on its east edge,
+and it is configured over AHB-Lite on its south edge. Every port that carries
+a transfer uses a valid/ready handshake: a beat moves on a rising edge of
+``core_clk`` at which both valid and ready are high. A valid output, once
+high, stays high with its data and sideband unchanged until the beat moves.
+Ready may rise and fall at any time. All core ports are sampled and driven by
+registers next to their pins.
+
+Ports
+=====
+
+The top module is ``ilkley_cip``. The following table lists every port.
+
+=====================  =====  =====  ==========================================
+Port                   Dir    Bits   Description
+=====================  =====  =====  ==========================================
+``core_clk``           in     1      core clock, 1.0 GHz
+``fabric_clk``         in     1      AHB fabric clock, 400 MHz, asynchronous
+``core_rst_n``         in     1      core reset, active low
+``fabric_rst_n``       in     1      AHB reset (HRESETn), active low
+``coef_valid``         in     1      coefficient beat valid
+``coef_ready``         out    1      coefficient beat accepted
+``coef_header``        in     1      the beat is a TB header
+``coef_data``          in     64     header, or four coefficients
+``luma_req_valid``     out    1      luma request valid
+``luma_req_ready``     in     1      luma request accepted
+``luma_req_x``         out    12     left column of the rectangle
+``luma_req_y``         out    12     top row of the rectangle
+``luma_req_width``     out    8      width in samples, 1 to 128
+``luma_req_height``    out    8      height in samples, 1 to 128
+``luma_rec_valid``     in     1      reconstructed luma beat valid
+``luma_rec_ready``     out    1      reconstructed luma beat accepted
+``luma_rec_data``      in     40     four 10-bit luma samples
+``luma_res_valid``     out    1      luma residual beat valid
+``luma_res_ready``     in     1      luma residual beat accepted
+``luma_res_data``      out    64     four 16-bit residuals
+``luma_res_last``      out    1      last beat of the TB
+``chroma_cb_valid``    out    1      Cb beat valid
+``chroma_cb_ready``    in     1      Cb beat accepted
+``chroma_cb_data``     out    40     four 10-bit Cb samples
+``chroma_cb_x``        out    12     picture column of the first sample
+``chroma_cb_y``        out    12     picture row of the beat
+``chroma_cb_last``     out    1      last beat of the TB
+``chroma_cr_valid``    out    1      Cr beat valid
+``chroma_cr_ready``    in     1      Cr beat accepted
+``chroma_cr_data``     out    40     four 10-bit Cr samples
+``chroma_cr_x``        out    12     picture column of the first sample
+``chroma_cr_y``        out    12     picture row of the beat
+``chroma_cr_last``     out    1      last beat of the TB
+``hsel``               in     1      AHB slave select
+``haddr``              in     12     AHB address, byte address within the block
+``htrans``             in     2      AHB transfer type
+``hwrite``             in     1      AHB write
+``hsize``              in     3      AHB size
+``hburst``             in     3      AHB burst (not used)
+``hprot``              in     4      AHB protection (not used)
+``hmastlock``          in     1      AHB locked transfer (not used)
+``hwdata``             in     32     AHB write data
+``hready``             in     1      AHB ready in
+``hreadyout``          out    1      AHB ready out
+``hresp``              out    1      AHB response, 1 for ERROR
+``hrdata``             out    32     AHB read data
+``scan_en``            in     1      scan shift enable
+``test_mode``          in     1      test mode, bypasses reset synchronizers
+``scan_in``            in     9      scan chain inputs, 7:0 core, 8 fabric
+``scan_out``           out    9      scan chain outputs, 7:0 core, 8 fabric
+=====================  =====  =====  ==========================================
+
+Samples are unsigned 10-bit values and residuals and coefficients are signed
+16-bit two's complement values. Where a beat holds four values, value ``i``
+occupies bits ``[W*i+W-1:W*i]`` for a value width ``W``.
+
+Coefficient link
+================
+
+The link carries a stream of TBs in the standard's decoding order. Each TB
+is a header beat (``coef_header`` high) followed, when the TB is coded, by its
+coefficient beats (``coef_header`` low). An uncoded TB is its header alone.
+
+Header beat
+-----------
+
+The header fields are listed below. Sizes are given as the base-2 logarithm
+minus two, so that 0 stands for 4 samples and 4 for 64 samples.
+
+===========  ======================  ==========================================
+Bits         Field                   Meaning
+===========  ======================  ==========================================
+1:0          ``comp``                0 Y, 1 Cb, 2 Cr, 3 not allowed
+4:2          ``log2w_m2``            TB width, 0 to 4
+7:5          ``log2h_m2``            TB height, 0 to 4
+19:8         ``x``                   TB left column in the picture
+31:20        ``y``                   TB top row in the picture
+34:32        ``cu_log2w_m2``         CU width, 0 to 5
+37:35        ``cu_log2h_m2``         CU height, 0 to 5
+39:38        ``tree``                0 single tree, 1 dual tree luma, 2 dual tree chroma
+46:40        ``mode``                intra prediction mode of the TB (see below)
+47           ``act``                 the CU uses adaptive colour transform
+49:48        ``joint_mode``          joint Cb-Cr mode, 0 off, 1 to 3
+50           ``joint_sign``          joint Cb-Cr sign, 0 plus, 1 minus
+51           ``coded``               coefficient beats follow
+63:52        reserved                zero
+===========  ======================  ==========================================
+
+``mode`` is the final intra prediction mode of the TB as the standard derives
+it before wide-angle mapping: 0 planar, 1 DC, 2 to 66 angular, 81 to 83 the
+three cross-component modes (81 left and above, 82 left only, 83 above only).
+For a luma TB it is carried but not used. The block maps angular modes of
+non-square TBs to wide angles itself.
+
+Coefficient beats
+-----------------
+
+A coded TB of width ``W`` and height ``H`` sends the coefficients of its
+top-left ``min(W,32)`` by ``min(H,32)`` region, since the standard forces all
+others to zero. They are sent column by column from the left, each column from
+the top, four vertically adjacent coefficients per beat: value ``i`` of a beat
+is row ``4q+i`` of its column. A TB therefore takes
+``min(W,32) * min(H,32) / 4`` beats. Coefficients are the dequantized values
+that enter the standard's scaling and transformation process after scaling,
+already clipped to 16 bits.
+
+Stream order
+------------
+
+The order of TBs is the order in which the standard decodes them. In a single
+tree CU every transform unit sends its Y, Cb and Cr TBs in that order. In a
+dual tree, the luma tree of a 64x64 unit is sent before its chroma tree, and a
+chroma transform unit sends Cb before Cr. Each chroma TB is sent, coded or not,
+because it carries the position and mode that prediction needs. A luma TB is
+sent when it is coded or in an ACT CU.
+
+A joint Cb-Cr transform unit sends both chroma headers with the same
+``joint_mode`` and ``joint_sign``. The TB that carries the joint residual has
+``coded`` high: it is the Cb TB for modes 1 and 2 and the Cr TB for mode 3.
+The other header has ``coded`` low and receives its residual from the joint
+TB.
+
+An ACT CU is a single tree CU whose three TBs of each transform unit have
+``act`` high, the same position and size, and chroma ``mode`` equal to the
+luma mode. The largest ACT TB is 32x32, since the standard limits the
+transform size to 32 when ACT is enabled.
+
+Link behaviour
+--------------
+
+``coef_ready`` is low while ``core_rst_n`` is asserted and until the first
+cycle after the core reset has been released through its synchronizer. The
+block may hold ``coef_ready`` low at any time, and never refuses a conformant
+stream. Reserved header bits are ignored.
+
+Luma request and reconstructed luma
+===================================
+
+For each cross-component TB the block requests from the luma partition the
+co-located luma block and the neighbouring luma samples that the prediction
+reads. A request is a rectangle in picture coordinates. The luma partition
+answers requests in the order they were accepted, each with the rectangle's
+samples in raster order, packed four per beat across row ends, so that a
+rectangle takes ``width * height / 4`` beats. Every requested rectangle has
+``width * height`` divisible by four.
+
+At each 64x64 unit's end the block also requests the unit's bottom luma row
+(64 samples), which it keeps in its luma line memory for cross-component TBs
+below. A request for luma above the current unit is never sent to the luma
+partition.
+
+The luma partition is assumed to behave as follows, and the testbench's luma
+model keeps to it.
+
+* It accepts a request in any cycle in which its request queue has room, and
+  holds at most four requests.
+* It answers a request once every sample of the rectangle is reconstructed,
+  with the first beat at most 8 cycles later, and one beat per cycle
+  thereafter while ``luma_rec_ready`` is high.
+* In a single tree CU, the luma TB is reconstructed at most 8 cycles after
+  its last residual beat has moved on ``luma_res``. In a dual tree, all luma of
+  a 64x64 unit is reconstructed before its first chroma TB is requested.
+* It keeps the samples of the current 64x64 unit and the columns to its left
+  up to 64 samples deep over the full CTU height.
+* It accepts residual beats at one per cycle.
+
+Luma residual
+=============
+
+``luma_res`` carries the residual of every coded luma TB and of every luma TB
+in an ACT CU, where it is the G residual after inverse ACT. TBs leave in stream
+order, each in raster order, four horizontally adjacent residuals per beat,
+with ``luma_res_last`` high on its last beat. Residuals are clipped to 16 bits.
+
+Reconstructed chroma
+====================
+
+The Cb and Cr lane groups are independent. Each has its own valid, ready and
+sideband, and a beat on one group never waits for the other. A group sends
+the reconstructed samples of its TBs in stream order, each TB in raster order,
+four horizontally adjacent samples per beat. ``chroma_*_x`` and
+``chroma_*_y`` give the picture position of the beat's first sample and
+``chroma_*_last`` marks the TB's last beat. The sideband belongs to its group
+and is held with the beat until it moves.
+
+AHB-Lite slave
+==============
+
+The slave runs on ``fabric_clk`` and ``fabric_rst_n``. It decodes
+``haddr[11:0]`` and accepts word (32-bit) transfers. A transfer of another
+size, or to an address outside the map, ends with the two-cycle ERROR
+response. Transfers to the ``ID`` register complete with no wait state. Every
+other register is in the core domain and is reached through the register
+crossing, so that its transfers take wait states. ``hreadyout`` is high during
+``fabric_rst_n`` and whenever the slave is not inserting a wait state.
+
+Registers
+---------
+
+The register map follows. Offsets are byte offsets.
+
+=======  ==============  ======  ===========================================
+Offset   Name            Access  Description
+=======  ==============  ======  ===========================================
+0x000    ``ID``          RO      0x494C4B01, fabric domain
+0x004    ``PIC_SIZE``    RW      picture width in samples (12:0), height (28:16)
+0x008    ``CONFIG``      RW      bit 0 CTU size (0 for 64, 1 for 128)
+0x00C    ``STATUS``      RW1C    sticky status, bits 31:0 reserved
+0x010    ``STALL_Y``     RW      luma loop stall cycles
+0x014    ``STALL_CB``    RW      Cb loop stall cycles
+0x018    ``STALL_CR``    RW      Cr loop stall cycles
+0x01C    ``UNITS``       RO      64x64 units completed
+0x020    ``LAST_TB``     RO      fields of the last accepted TB header
+=======  ==============  ======  ===========================================
+
+``PIC_SIZE`` resets to 4096 by 2160 and ``CONFIG`` to 0. Both must be written
+only while no TB is in the block. ``STATUS`` holds 32 write-one-to-clear bits,
+all reserved and reading zero. A stall counter counts the cycles in which its
+loop has a TB waiting for the transform that the arbiter does not grant, and
+stops at its maximum. A write to a stall counter sets it to the written value.
+``UNITS`` counts the 64x64 units whose last chroma beat has moved, modulo
+2^32.
+
+``LAST_TB`` holds the last accepted header's ``comp`` (bits 1:0),
+``log2w_m2`` (4:2), ``log2h_m2`` (7:5), ``cu_log2w_m2`` (10:8),
+``cu_log2h_m2`` (13:11) and ``tree`` (15:14). Its other bits read zero.
+
+Where an AHB write and a counter increment meet in one cycle, the write wins
+and the increment is lost.
+
+Register crossing
+-----------------
+
+A transfer to a core register raises a request to the core domain with the
+address, direction and write data held. The core side performs the access and
+answers with an acknowledge and, for a read, the held read data. The request
+falls after the acknowledge is seen and the acknowledge falls after the
+request is seen low. The held address, write data and read data are never
+reset and stay stable until the other side's acknowledge has fallen.
+
+A transfer to a core register while ``core_rst_n`` is asserted, or before the
+core reset's release has reached the fabric side, ends with the ERROR
+response. So does a transfer whose request is pending when the core reset is
+asserted.
+
+Resets
+======
+
+Both resets are active low and asserted asynchronously. ``fabric_rst_n`` is
+the bus's HRESETn and is released synchronously to ``fabric_clk`` by the
+system. ``core_rst_n`` is released inside the block through a two-stage
+synchronizer. Every register but those of the synchronizers is reset
+synchronously, and every clock gate is enabled while its domain is in reset.
+
+Each reset must stay asserted for at least 8 cycles of both ``core_clk`` and
+``fabric_clk``. This covers the synchronizers, the clock gates and a crossing
+transfer in either phase of its handshake.
+
+A core reset alone empties every FIFO, pipeline and loop, clears the line
+memory's validity (the SRAM contents are not cleared), the stall counters,
+``UNITS``, ``STATUS``, ``PIC_SIZE`` and ``CONFIG``, and forces every core
+ready and valid output low from its assertion until the first cycle after its
+release. A pending AHB transfer to a core register ends with ERROR.
+
+A fabric reset alone returns the AHB slave to idle and raises ``hreadyout``.
+A core-side access that has started completes in the core domain, and its
+acknowledge is dropped. The slave accepts a transfer in the first cycle after
+the reset ends.
+
+Test
+====
+
+``test_mode`` high bypasses the reset synchronizers and enables every clock
+gate's test input with ``scan_en``. ``scan_en`` high shifts the nine chains:
+eight on ``core_clk`` and one on ``fabric_clk``. In functional operation
+``test_mode`` and ``scan_en`` are low and ``scan_out`` carries the chain
+ends, which are don't-care values.

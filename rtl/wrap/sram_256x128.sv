@@ -1,0 +1,29 @@
+// ============================================================================
+// sram_256x128.sv : 256x128 single-port SRAM wrapper
+// ============================================================================
+
+module sram_256x128 (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  // Chip enable stays low in scan shift.
+  logic chip_enable;
+
+  assign chip_enable = enable & ~scan_en;
+
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
