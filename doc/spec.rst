@@ -1,0 +1,303 @@
+=================================
+Ilkley-CIP specification
+=================================
+
+.. sectnum::
+
+Ilkley-CIP is the 4:4:4 chroma intra prediction and joint residual partition
+of a professional VVC decoder. It receives dequantized coefficients from
+entropy decoding, runs one shared inverse transform for the Cb, Cr and luma
+residuals, applies the joint Cb-Cr residual rules and inverse ACT, predicts
+Cb and Cr, reconstructs them and sends them to the loop filters. Luma
+prediction and reconstruction belong to a neighbouring partition, which
+returns reconstructed luma on request for cross-component prediction. The
+decoder holds one instance. The block is built in ASAP7 for 1.0 GHz at the
+slow corner and is to be respun metal-only as revision B0.
+
+The ports, the TB header, the register map and the reset behaviour are
+specified in the interface specification. The bit-level function of every
+unit is given in section `Bit-level function`_.
+
+Data flow
+=========
+
+Data flows from west to east. Coefficients enter at the west edge, pass
+through the shared transform in the middle of the die, and leave either as
+luma residual at the north edge or, after prediction and reconstruction, as
+reconstructed chroma at the east edge. The units are listed below in the
+order of the data flow.
+
+=================  ====================================================  ==========================
+Unit               Function                                              Rate
+=================  ====================================================  ==========================
+``coef_rx``        link register, header decode, a job FIFO and a        4 coefficients per cycle
+                   coefficient FIFO per loop, chroma header streams
+``seq_dep``        transform eligibility per loop, stall flags           one decision per cycle
+``itx_arb``        round-robin grant among eligible loops                one TB per grant
+``itx``            DCT-II 4 to 64 points, column pass, transpose,        ``LANES`` = 4 samples per
+                   row pass, joint Cb-Cr expansion                       pass per cycle
+``itx_tpose``      four 256x64 SRAM slots in ping-pong                   one word written and one
+                                                                         read per cycle
+``act_inv``        inverse YCgCo-R of ACT CUs                            4 samples per cycle
+``pred``           two chroma loops on one prediction core, reference    4 samples per cycle
+                   registers, availability, substitution
+``pred_core``      planar, DC, angular with wide angles, PDPC, CCLM      4 samples per cycle
+``seq_luma``       luma requests, luma neighbours for CCLM               one request per CCLM TB
+``recon``          prediction plus residual, clip, reference write,      4 samples per cycle and
+                   chroma output                                         group
+``nbr_mem``        line memory of Cb, Cr and luma, 4,096 samples wide    one read and one write per
+                                                                         cycle and plane
+``regs``           AHB-Lite slave, register crossing, register file      one access at a time
+=================  ====================================================  ==========================
+
+A TB that needs the transform is a coded TB or any TB of an ACT CU. Such a TB
+waits in its loop's FIFO until the arbiter grants it the transform. The
+transform streams its residual to the luma residual port or to the chroma
+loop of its plane. A joint Cb-Cr residual is transformed once and then
+expanded into both chroma loops, because the standard applies the copy, sign
+and halving to the residual and not to the coefficients. Each chroma loop
+takes its TBs in stream order, predicts each one from its neighbours,
+reconstructs it and sends it east.
+
+Coefficient order
+-----------------
+
+Coefficients cross the link column by column, so that the column pass, which
+the standard runs first, can start as soon as the first column of a TB is in.
+The column pass stages one column of at most 32 coefficients and produces four
+vertically adjacent outputs per cycle. Its intermediate samples go to the
+transpose memory as 64-bit words of four vertically adjacent samples. The row
+pass reads the 32 words of four rows, stages them (4 rows of 32 samples,
+2,048 bits, double buffered) and produces four horizontally adjacent outputs
+per cycle. Row pass reads therefore keep pace with its outputs at every size.
+
+TBs of 4x4 and 8x8 are transposed in registers, which shortens the loop
+latency of small TBs.
+
+Transform schedule
+------------------
+
+Each transpose SRAM holds one slot of 1,024 intermediate samples (one 32x32
+intermediate). The column pass of a TB writes one slot while the row pass of
+the previous TB reads another. A 64-row TB with zero-out needs 64 x 32
+intermediate samples and therefore two slots.
+
+The three column passes of an ACT transform unit go to three slots. The three
+row passes then run interleaved row by row, so that ``act_inv`` holds only a
+row of Y and Cg residuals. The column passes of the next transform unit use
+the fourth slot. The largest ACT TB is 32x32, because the standard limits
+the transform size to 32 when ACT is enabled. Its schedule is 3 x 256 cycles
+of column passes followed by 3 x 256 cycles of interleaved row passes, of
+which 256 overlap the next unit's first column pass. A 4x4 ACT transform unit
+runs the row passes of its first two components as their coefficients
+arrive, and holds their 32 residuals, so that only the third row pass follows
+the unit's last coefficient.
+
+Transform arbitration
+---------------------
+
+Three loops (luma, Cb, Cr) contend for the transform. The arbiter grants it
+round-robin among the loops whose head TB is eligible. A TB is eligible only
+when its residual can drain without a later grant.
+
+* A luma TB is always eligible. Its residual drains to the luma partition,
+  which accepts residuals at the transform's rate.
+* A CCLM chroma TB is eligible when every earlier luma TB of the stream has
+  been granted. Its prediction needs the co-located luma, which the luma
+  partition reconstructs from those residuals.
+* A joint Cb-Cr TB is eligible when every earlier TB of the other chroma loop
+  that needs the transform has been granted. Its residual enters both chroma
+  loops, so both must have reached it.
+* An ACT transform unit is granted as one job, led by its luma TB, once its
+  Cb and Cr headers have arrived. The arbiter stays locked to the unit until
+  its last component has been streamed.
+
+With these rules every granted residual drains, because each chroma TB only
+waits for TBs earlier in its own loop and for luma reconstruction, and
+neither of those waits for a later grant. Each loop's stall flag is set while
+its head TB waits and is not granted, and counts into the loop's stall
+counter.
+
+Neighbour storage
+-----------------
+
+The standard decodes a picture in a tree order (CTUs in raster order, then
+quadtree, binary and ternary splits). In such an order every picture column is
+reconstructed from top to bottom, every row from left to right and every
+diagonal from top-left to bottom-right. A TB's above row is therefore the most
+recently reconstructed sample of each column, its left column the most recent
+sample of each row and its top-left corner the most recent sample on its
+diagonal. The block keeps exactly these per plane.
+
+==================  ===========================  ====================================
+Store               Content                      Place
+==================  ===========================  ====================================
+above row           latest sample per column,    ``nbr_mem``, two 256x128 SRAMs per
+                    4,096 columns                plane, 8 samples per word
+left column         latest sample per row of     reference registers
+                    the CTU row, 128 rows
+corner              latest sample per diagonal   reference registers
+                    in reach of the CTU
+reference set       the current TB's 2W + 2H +   reference registers, written by
+                    1 samples                    ``recon`` in the cycle of the add
+==================  ===========================  ====================================
+
+The line memory is written a whole word at a time with a TB's bottom row,
+after the word has been read for the TB's own above references. ``recon``
+writes each reconstructed sample directly into the next TB's reference set,
+so that a dependent TB does not wait for the line memory.
+
+Cross-component prediction reads luma neighbours. Luma inside the current
+64x64 unit and luma to its left come from the luma partition on request.
+Luma above the current unit comes from the luma line memory, which holds the
+bottom luma row of every completed unit. The block requests that row at each
+unit's end, once both chroma loops have finished the unit.
+
+Throughput and latency
+======================
+
+The throughput target is 4,096 x 2,160 samples at 60 frames per second in
+64x64 units. A frame holds 64 x 34 units, so a unit must take at most
+7,659 cycles at 1.0 GHz. The specification's limit is 7,600 cycles. The table
+gives the planned cycles per unit of the workloads that bound it.
+
+========================================  ==========  ==========  ==========
+Unit content                              LANES = 4   LANES = 3   LANES = 2
+========================================  ==========  ==========  ==========
+64x64 TBs with zero-out, three planes     3,072       4,096       6,144
+4x4 TBs, single tree                      4,608       4,608       6,144
+4x4 TBs, dual tree                        5,632       5,973       6,656
+four 32x32 ACT CUs                        5,120       6,827       10,240
+========================================  ==========  ==========  ==========
+
+A 64x64 TB with zero-out needs 64 row outputs of 64 samples, 1,024 cycles at
+four lanes, and three planes need 3,072. With 4x4 TBs a chroma loop starts a
+TB at most every 4 + 14 = 18 cycles, which gives 256 x 18 = 4,608 cycles per
+unit, with both chroma loops running side by side on the shared prediction
+core. A dual-tree unit adds the luma tree first, 256 x 4 = 1,024 transform
+cycles. An ACT CU of 32x32 takes 3 x 256 column cycles and 3 x 256 row cycles,
+of which 256 overlap, so 1,280 cycles. ``LANES`` is therefore 4.
+
+Three latency bounds hold, and each is checked by an assertion.
+
+=====  ============================================================  =========
+Bound  Interval                                                      Cycles
+=====  ============================================================  =========
+L1     a reconstructed sample's add, clip and write into the next    1
+       TB's reference registers
+L2     a TB's last reconstructed sample to the first predicted       14
+       sample of a TB whose references include it
+L3     a 4x4 TB's last coefficient accepted on the link to its last  16
+       residual on the luma residual port, with the transform free
+=====  ============================================================  =========
+
+L3 is measured when the transform is free as the TB's coefficients arrive.
+Waiting behind a larger TB counts in the throughput budget instead. For an
+ACT CU, whose residual depends on all three components, L3 counts from the
+CU's last coefficient. L1 is checked inside ``recon``. At the chroma port L2
+shows as at most 15 cycles from a TB's last beat to the first beat of a
+dependent TB, with the chroma port ready, the dependent TB's residual waiting
+and its luma (for CCLM) delivered.
+
+Neighbour partitions
+--------------------
+
+The throughput figure assumes the luma partition behaviour of the interface
+specification: a request answered within 8 cycles of its rectangle being
+reconstructed, one beat per cycle, single-tree luma reconstructed within 8
+cycles of its last residual, dual-tree luma of a unit complete before its
+chroma, and residuals accepted at one beat per cycle. A CCLM TB of 4x4 needs
+about eight luma beats, so the two chroma loops of a 4x4 unit use at most 16
+beats per 18 cycles of the luma return link.
+
+Clocks, resets and test
+=======================
+
+``core_clk`` (1.0 GHz) runs every unit but the AHB slave. It enters at the
+southwest corner, where the decoder's clock block sits. ``fabric_clk``
+(400 MHz) runs the AHB slave and its half of the register crossing. The clocks
+are asynchronous. The only signals that cross are the four-phase request and
+acknowledge of the register crossing, whose address, write data and read
+data are held stable while they are sampled, and each domain's reset state,
+each through a two-stage synchronizer.
+
+Every register is reset synchronously by its domain's reset, so that each
+maps to a scan flop. The core reset is released through a two-stage reset
+synchronizer, which ``test_mode`` bypasses. Each unit's clock is gated by its
+busy signal and each register bank by its write enable. Every gate's enable
+includes its domain's reset, so that a synchronous reset reaches every
+register of an idle unit. Synchronizers and the logic that wakes a unit run
+on ungated clocks.
+
+Each reset must be held for at least 8 cycles of both clocks. The longest
+chain that a reset must clear is the other domain's two-stage synchronizer
+plus one cycle of the side that answers, about 3 cycles of the slower clock
+(7.5 ns), which 8 cycles of ``fabric_clk`` (20 ns) cover with margin.
+
+Scan has eight chains on ``core_clk`` and one on ``fabric_clk``, stitched by
+location after placement. Clock gates take ``scan_en`` on their test enable,
+and SRAM chip enables are low while ``scan_en`` is high.
+
+Timing budgets
+==============
+
+Port delays count from the mean clock arrival at the registers, and every
+port is registered next to its pin. The budgets below are the
+specification's.
+
+=======================================  =====================  ==============
+Item                                     func                   shift
+=======================================  =====================  ==============
+``core_clk`` period, setup, hold margin  1,000 ps, 30 ps, 8 ps  10 ns, 30, 8
+``fabric_clk`` period, setup, hold       2,500 ps, 75 ps, 8 ps  10 ns, 75, 8
+``coef_*`` input and output delay        400 ps                 20% of period
+``luma_*`` input, output delay           380 ps, 400 ps         20%
+``chroma_*`` input and output delay      520 ps                 20%
+AHB and ``fabric_rst_n``                 1,125 ps               20%
+scan ports                               20% of the period      20%
+driver, load                             ``BUFx4_ASAP7_75t_R``, 5 fF (``chroma_*`` 10 fF)
+=======================================  =====================  ==============
+
+Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 5% on-chip
+variation, and power and IR drop at TT. The core clock tree targets 350 ps
+insertion delay and 80 ps skew at SS. Registers on port paths are held within
+25 ps of the mean arrival, inside sign-off's 30 ps on ASAP7.
+
+Memories
+========
+
+The ten SRAMs are the kit's single-port fakeram macros, with all pins on one
+edge on M4 and typical timing only. Figures that rest on them are estimates.
+
+===================================  ===================  =====  ==============  ============
+Use                                  Macro                Count  Size (um)       IR power
+===================================  ===================  =====  ==============  ============
+transpose slots                      ``fakeram_256x64``   4      16.72 x 42.00   2.5 mW each
+line memory, Cb, Cr, luma, two each  ``fakeram_256x128``  6      16.72 x 84.00   4.0 mW each
+===================================  ===================  =====  ==============  ============
+
+The macros take 4 x 702.2 + 6 x 1,404.5 = 11,236 um2. Every write is a whole
+word. A chip enable is high only in a cycle that reads or writes.
+
+Metal-only respin provisions
+============================
+
+Revision B0 changes only V1 and the layers above on the routed A0 database.
+The table lists what A0 already holds for each planned change.
+
+==================================================  ==========================================
+Change                                              Provision in A0
+==================================================  ==========================================
+the arbiter grants first a loop whose dependent     registered stall flags per loop beside
+TB is stalled on it (about 20 gates)                the arbiter, read by the stall counters
+a sticky write-one-to-clear status bit, set when a  ``STATUS`` register with 32 reserved bits,
+TB header's size disagrees with its CU's tree       all carried through the crossing; the last
+(under 10 gates and a spare flop)                   header's CU tree and sizes registered in
+                                                    the receiver (``LAST_TB``)
+==================================================  ==========================================
+
+Spare cells, about 2% of the instances, stand in clusters so that every core
+point lies within 20 um of one. Each cluster holds NAND, NOR, inverter,
+AND-OR (the kit has no multiplexer cell), buffer and scan flop cells. Spare
+flops are on ``core_clk`` and on the scan chains. Signals route on M2 to M7,
+so every cell pin is reached through a V1.
