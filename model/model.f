@@ -1,0 +1,3 @@
+rtl/common/ilkley_pkg.sv
+model/ilkley_model_pkg.sv
+model/ilkley_model_test.sv
