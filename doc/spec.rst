@@ -102,15 +102,26 @@ when its residual can drain without a later grant.
 
 * A luma TB is always eligible. Its residual drains to the luma partition,
   which accepts residuals at the transform's rate.
-* A CCLM chroma TB is eligible when every earlier luma TB of the stream has
-  been granted. Its prediction needs the co-located luma, which the luma
-  partition reconstructs from those residuals.
-* A joint Cb-Cr TB is eligible when every earlier TB of the other chroma loop
-  that needs the transform has been granted. Its residual enters both chroma
-  loops, so both must have reached it.
-* An ACT transform unit is granted as one job, led by its luma TB, once its
-  Cb and Cr headers have arrived. The arbiter stays locked to the unit until
-  its last component has been streamed.
+* A chroma TB is eligible when every luma TB ahead of the latest CCLM TB of
+  its loop (coded or not) has been granted. A CCLM TB's prediction needs the
+  co-located luma, which the luma partition reconstructs from those
+  residuals, and the loop cannot pass the CCLM TB before it.
+* A chroma TB is also held until every earlier joint TB of the other chroma
+  loop has been granted, since the joint residual's partner sits in its own
+  loop.
+* A joint Cb-Cr TB is eligible when every earlier luma TB and every earlier
+  TB of the other chroma loop that needs the transform has been granted. Its
+  residual enters both chroma loops, so both must have reached it.
+* An ACT transform unit is granted as one job, led by its luma TB, once no
+  earlier chroma TB waits for the transform. The arbiter stays locked to the
+  unit until its Cr component has been streamed, and its chroma TBs are
+  never granted alone.
+
+The transform returns residuals in grant order and each chroma loop takes
+its TBs in stream order, so a chroma TB may only be granted once everything
+that its loop consumes before it has been granted. The rules are kept as
+exact counts of the earlier jobs still waiting, set when a header arrives and
+decremented at each grant.
 
 With these rules every granted residual drains, because each chroma TB only
 waits for TBs earlier in its own loop and for luma reconstruction, and
