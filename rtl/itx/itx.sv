@@ -1,0 +1,484 @@
+// ============================================================================
+// itx.sv : inverse transform, joint Cb-Cr and inverse ACT
+// ============================================================================
+
+module itx
+  import itx_pkg::*;
+#(
+  parameter int LANES = 4
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic        job_valid,
+  output logic        job_ready,
+  input  logic        job_header,
+  input  logic [63:0] job_data,
+
+  output logic        luma_res_valid,
+  input  logic        luma_res_ready,
+  output logic [63:0] luma_res_data,
+  output logic        luma_res_last,
+
+  output logic        cb_res_valid,
+  input  logic        cb_res_ready,
+  output logic [63:0] cb_res_data,
+  output logic        cb_res_last,
+  output logic        cr_res_valid,
+  input  logic        cr_res_ready,
+  output logic [63:0] cr_res_data,
+  output logic        cr_res_last,
+
+  output logic        busy
+);
+
+  // ------------------------------------------------------------------ clock
+  // A job beat wakes the unit from the ungated side.
+  logic unit_clk;
+  logic unit_busy;
+
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (unit_busy | job_valid | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (unit_clk)
+  );
+
+  // ==========================================================================
+  // Column pass
+  // ==========================================================================
+
+  logic [3:0]             slot_free;
+  logic [3:0]             slot_take;
+  logic [3:0]             slot_ready;
+  logic [3:0]             slot_written;
+  logic [3:0]             slot_release;
+  logic [7:0]             fills_done;
+  logic [7:0]             fills_done_next;
+  logic                   desc_space;
+  logic                   desc_push;
+  itx_desc_t              desc;
+  logic                   column_issue;
+  itx_col_tag_t           column_tag;
+  logic [31:0][15:0]      column_in;
+  logic [1:0][31:0][11:0] column_coef;
+  logic [1:0][1:0][11:0]  column_correction;
+  logic                   column_busy;
+
+  itx_col u_col (
+    .clk             (unit_clk),
+    .rst_n           (rst_n),
+    .job_valid       (job_valid),
+    .job_ready       (job_ready),
+    .job_header      (job_header),
+    .job_data        (job_data),
+    .slot_free       (slot_free),
+    .slot_take       (slot_take),
+    .fills_done_next (fills_done_next),
+    .desc_space      (desc_space),
+    .desc_push       (desc_push),
+    .desc            (desc),
+    .pass_valid      (column_issue),
+    .pass_tag        (column_tag),
+    .pass_data       (column_in),
+    .pass_coef       (column_coef),
+    .pass_correction (column_correction),
+    .busy            (column_busy)
+  );
+
+  logic             column_out_valid;
+  itx_col_tag_t     column_out_tag;
+  logic [3:0][15:0] column_out;
+  logic             column_pass_busy;
+
+  itx_pass #(
+    .SHIFT          (7),
+    .TAG_BITS       ($bits(itx_col_tag_t)),
+    .INPUT_REGISTER (1'b0)
+  ) u_column_pass (
+    .clk        (unit_clk),
+    .rst_n      (rst_n),
+    .in_valid   (column_issue),
+    .in_tag     (column_tag),
+    .in_data    (column_in),
+    .coef       (column_coef),
+    .correction (column_correction),
+    .out_valid  (column_out_valid),
+    .out_tag    (column_out_tag),
+    .out_data   (column_out),
+    .busy       (column_pass_busy)
+  );
+
+  logic             stage_low_valid;
+  logic             stage_high_valid;
+  logic             stage_parity;
+  logic [2:0]       stage_column;
+  logic [3:0][15:0] stage_low_word;
+  logic [3:0][15:0] stage_high_word;
+  logic             stage_fill_done;
+  logic             slot_write_valid;
+  logic [1:0]       slot_write_slot;
+  logic [7:0]       slot_write_addr;
+  logic [63:0]      slot_write_data;
+  logic             writer_busy;
+
+  itx_colwr u_colwr (
+    .clk              (unit_clk),
+    .rst_n            (rst_n),
+    .pass_valid       (column_out_valid),
+    .pass_tag         (column_out_tag),
+    .pass_data        (column_out),
+    .stage_low_valid  (stage_low_valid),
+    .stage_high_valid (stage_high_valid),
+    .stage_parity     (stage_parity),
+    .stage_column     (stage_column),
+    .stage_low_word   (stage_low_word),
+    .stage_high_word  (stage_high_word),
+    .stage_fill_done  (stage_fill_done),
+    .slot_write_valid (slot_write_valid),
+    .slot_write_slot  (slot_write_slot),
+    .slot_write_addr  (slot_write_addr),
+    .slot_write_data  (slot_write_data),
+    .slot_written     (slot_written),
+    .busy             (writer_busy)
+  );
+
+  // ==========================================================================
+  // Transpose
+  // ==========================================================================
+
+  logic        slots_busy;
+  logic        read_valid;
+  logic [1:0]  read_slot;
+  logic [7:0]  read_addr;
+  logic [63:0] read_data;
+  logic        tpose_busy;
+
+  itx_slots u_slots (
+    .clk          (unit_clk),
+    .rst_n        (rst_n),
+    .take         (slot_take),
+    .written      (slot_written),
+    .release_slot (slot_release),
+    .free         (slot_free),
+    .ready        (slot_ready),
+    .busy         (slots_busy)
+  );
+
+  itx_tpose u_tpose (
+    .clk         (unit_clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .write_valid (slot_write_valid),
+    .write_slot  (slot_write_slot),
+    .write_addr  (slot_write_addr),
+    .write_data  (slot_write_data),
+    .read_valid  (read_valid),
+    .read_slot   (read_slot),
+    .read_addr   (read_addr),
+    .read_data   (read_data),
+    .busy        (tpose_busy)
+  );
+
+  logic            desc_pop_one;
+  logic            desc_pop_three;
+  logic [3:0]      desc_count;
+  itx_desc_t [2:0] desc_window;
+
+  itx_descq u_descq (
+    .clk       (unit_clk),
+    .rst_n     (rst_n),
+    .push      (desc_push),
+    .push_desc (desc),
+    .space     (desc_space),
+    .pop_one   (desc_pop_one),
+    .pop_three (desc_pop_three),
+    .count     (desc_count),
+    .window    (desc_window)
+  );
+
+  logic             load_valid;
+  logic             load_parity;
+  logic [4:0]       load_column;
+  logic [3:0][15:0] load_word;
+  logic             load_last;
+  logic             item_space;
+  logic             item_push;
+  itx_item_t        item_in;
+  logic             loader_busy;
+
+  itx_load u_load (
+    .clk            (unit_clk),
+    .rst_n          (rst_n),
+    .desc_count     (desc_count),
+    .window         (desc_window),
+    .desc_pop_one   (desc_pop_one),
+    .desc_pop_three (desc_pop_three),
+    .slot_ready     (slot_ready),
+    .slot_release   (slot_release),
+    .read_valid     (read_valid),
+    .read_slot      (read_slot),
+    .read_addr      (read_addr),
+    .read_data      (read_data),
+    .fills_done     (fills_done),
+    .load_valid     (load_valid),
+    .load_parity    (load_parity),
+    .load_column    (load_column),
+    .load_word      (load_word),
+    .load_last      (load_last),
+    .item_space     (item_space),
+    .item_push      (item_push),
+    .item           (item_in),
+    .busy           (loader_busy)
+  );
+
+  logic      item_valid;
+  logic      item_busy;
+  itx_item_t item_out;
+  logic      item_pop;
+
+  itx_fifo #(
+    .WIDTH        ($bits(itx_item_t)),
+    .DEPTH        (4),
+    .FALL_THROUGH (1'b1)
+  ) u_item_fifo (
+    .clk       (unit_clk),
+    .rst_n     (rst_n),
+    .push      (item_push),
+    .push_data (item_in),
+    .space     (item_space),
+    .pop       (item_pop),
+    .valid     (item_valid),
+    .data      (item_out),
+    .busy      (item_busy)
+  );
+
+  // ==========================================================================
+  // Row pass
+  // ==========================================================================
+
+  logic                   stage_release;
+  logic                   stage_release_parity;
+  logic                   stage_read_parity;
+  logic [1:0]             stage_read_row;
+  logic                   stage_read_high;
+  logic [31:0]            stage_read_mask;
+  logic [31:0][15:0]      stage_read_data;
+  logic [1:0]             stage_full;
+  logic [5:0]             reorder_read_pointer;
+  logic                   job_space;
+  logic                   job_push;
+  itx_job_t               job_in;
+  logic                   row_issue;
+  itx_row_tag_t           row_tag;
+  logic [1:0][31:0][11:0] row_coef;
+  logic [1:0][1:0][11:0]  row_correction;
+  logic                   row_busy;
+
+  itx_stage u_stage (
+    .clk               (unit_clk),
+    .rst_n             (rst_n),
+    .load_valid        (load_valid),
+    .load_parity       (load_parity),
+    .load_column       (load_column),
+    .load_word         (load_word),
+    .load_last         (load_last),
+    .column_low_valid  (stage_low_valid),
+    .column_high_valid (stage_high_valid),
+    .column_parity     (stage_parity),
+    .column_index      (stage_column),
+    .column_low_word   (stage_low_word),
+    .column_high_word  (stage_high_word),
+    .column_last       (stage_fill_done),
+    .read_parity       (stage_read_parity),
+    .read_row          (stage_read_row),
+    .read_high         (stage_read_high),
+    .read_mask         (stage_read_mask),
+    .read_data         (stage_read_data),
+    .release_valid     (stage_release),
+    .release_parity    (stage_release_parity),
+    .full              (stage_full)
+  );
+
+  itx_row u_row (
+    .clk                  (unit_clk),
+    .rst_n                (rst_n),
+    .item_valid           (item_valid),
+    .item                 (item_out),
+    .item_pop             (item_pop),
+    .stage_full           (stage_full),
+    .stage_release        (stage_release),
+    .stage_release_parity (stage_release_parity),
+    .read_parity          (stage_read_parity),
+    .read_row             (stage_read_row),
+    .read_high            (stage_read_high),
+    .read_mask            (stage_read_mask),
+    .fills_done           (fills_done),
+    .fills_done_next      (fills_done_next),
+    .reorder_read_pointer (reorder_read_pointer),
+    .job_space            (job_space),
+    .job_push             (job_push),
+    .job                  (job_in),
+    .pass_valid           (row_issue),
+    .pass_tag             (row_tag),
+    .pass_coef            (row_coef),
+    .pass_correction      (row_correction),
+    .busy                 (row_busy)
+  );
+
+  logic             row_out_valid;
+  itx_row_tag_t     row_out_tag;
+  logic [3:0][15:0] row_out;
+  logic             row_pass_busy;
+
+  itx_pass #(
+    .SHIFT          (10),
+    .TAG_BITS       ($bits(itx_row_tag_t)),
+    .INPUT_REGISTER (1'b1)
+  ) u_row_pass (
+    .clk        (unit_clk),
+    .rst_n      (rst_n),
+    .in_valid   (row_issue),
+    .in_tag     (row_tag),
+    .in_data    (stage_read_data),
+    .coef       (row_coef),
+    .correction (row_correction),
+    .out_valid  (row_out_valid),
+    .out_tag    (row_out_tag),
+    .out_data   (row_out),
+    .busy       (row_pass_busy)
+  );
+
+  // ==========================================================================
+  // Output
+  // ==========================================================================
+
+  logic             head_valid;
+  logic [3:0][15:0] head_data;
+  logic [1:0]       head_role;
+  logic             head_last;
+  logic             head_pop;
+  logic             reorder_busy;
+
+  itx_reorder u_reorder (
+    .clk          (unit_clk),
+    .rst_n        (rst_n),
+    .write_valid  (row_out_valid),
+    .write_tag    (row_out_tag),
+    .write_data   (row_out),
+    .head_valid   (head_valid),
+    .head_data    (head_data),
+    .head_role    (head_role),
+    .head_last    (head_last),
+    .pop          (head_pop),
+    .read_pointer (reorder_read_pointer),
+    .busy         (reorder_busy)
+  );
+
+  logic     job_valid_out;
+  logic     job_busy;
+  itx_job_t job_out;
+  logic     job_pop;
+
+  itx_fifo #(
+    .WIDTH        ($bits(itx_job_t)),
+    .DEPTH        (8),
+    .FALL_THROUGH (1'b0)
+  ) u_job_fifo (
+    .clk       (unit_clk),
+    .rst_n     (rst_n),
+    .push      (job_push),
+    .push_data (job_in),
+    .space     (job_space),
+    .pop       (job_pop),
+    .valid     (job_valid_out),
+    .data      (job_out),
+    .busy      (job_busy)
+  );
+
+  logic             act_hold;
+  logic             act_middle;
+  logic             act_final;
+  logic             act_last;
+  logic [3:0][15:0] act_data;
+  logic             act_out_green;
+  logic             act_out_blue_red;
+  logic             act_out_last;
+  logic [3:0][15:0] act_out_g;
+  logic [3:0][15:0] act_out_b;
+  logic [3:0][15:0] act_out_r;
+  logic             act_busy;
+  logic             out_busy;
+
+  act_inv u_act_inv (
+    .clk          (unit_clk),
+    .rst_n        (rst_n),
+    .hold_y       (act_hold),
+    .middle       (act_middle),
+    .final_pass   (act_final),
+    .last         (act_last),
+    .residual     (act_data),
+    .final_comp   (job_out.comp),
+    .joint_mode   (job_out.joint_mode),
+    .joint_sign   (job_out.joint_sign),
+    .zero_y       (job_out.zero_y),
+    .green_sent   (job_out.green_sent),
+    .out_green    (act_out_green),
+    .out_blue_red (act_out_blue_red),
+    .out_last     (act_out_last),
+    .out_g        (act_out_g),
+    .out_b        (act_out_b),
+    .out_r        (act_out_r),
+    .busy         (act_busy)
+  );
+
+  itx_out u_out (
+    .clk              (unit_clk),
+    .rst_n            (rst_n),
+    .head_valid       (head_valid),
+    .head_data        (head_data),
+    .head_role        (head_role),
+    .head_last        (head_last),
+    .head_pop         (head_pop),
+    .job_valid        (job_valid_out),
+    .job              (job_out),
+    .job_pop          (job_pop),
+    .act_hold         (act_hold),
+    .act_middle       (act_middle),
+    .act_final        (act_final),
+    .act_last         (act_last),
+    .act_data         (act_data),
+    .act_out_green    (act_out_green),
+    .act_out_blue_red (act_out_blue_red),
+    .act_out_last     (act_out_last),
+    .act_out_g        (act_out_g),
+    .act_out_b        (act_out_b),
+    .act_out_r        (act_out_r),
+    .luma_valid       (luma_res_valid),
+    .luma_ready       (luma_res_ready),
+    .luma_data        (luma_res_data),
+    .luma_last        (luma_res_last),
+    .cb_valid         (cb_res_valid),
+    .cb_ready         (cb_res_ready),
+    .cb_data          (cb_res_data),
+    .cb_last          (cb_res_last),
+    .cr_valid         (cr_res_valid),
+    .cr_ready         (cr_res_ready),
+    .cr_data          (cr_res_data),
+    .cr_last          (cr_res_last),
+    .busy             (out_busy)
+  );
+
+  // ------------------------------------------------------------------ activity
+  assign unit_busy = column_busy || column_pass_busy || writer_busy || slots_busy || tpose_busy
+                  || loader_busy || item_busy || row_busy || row_pass_busy || reorder_busy
+                  || job_busy || act_busy || out_busy;
+
+  assign busy = unit_busy;
+
+  // ------------------------------------------------------------------ checks
+  // The datapath is built for four samples per pass and cycle.
+  four_lanes : assert property (@(posedge clk) LANES == 4);
+
+endmodule
