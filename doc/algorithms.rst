@@ -115,6 +115,10 @@ The shift applies to the signed product, so ``res = 3`` with ``CSign = -1``
 gives ``-2``. The expansion is applied to the transform's output, never to
 the coefficients.
 
+The block carries each derived residual in 16 bits, so ``CSign * res`` for
+``res = -32768`` is held as 32767. The ACT input clip and the reconstruction
+clip make the two values give the same samples.
+
 Inverse ACT
 -----------
 
