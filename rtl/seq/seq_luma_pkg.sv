@@ -1,0 +1,57 @@
+// ============================================================================
+// seq_luma_pkg.sv : luma request types and unit order key
+// ============================================================================
+
+package seq_luma_pkg;
+
+  // --------------------------------------------------------------- announced TB
+  typedef struct packed {
+    logic [11:0] x;
+    logic [11:0] y;
+    logic [2:0]  log2_width;
+    logic [2:0]  log2_height;
+    logic [7:0]  count_top;        // numSampT
+    logic [7:0]  count_left;       // numSampL
+    logic        top_from_memory;  // the above row lies in the unit above
+    logic [11:0] key_needed;       // last unit whose bottom row the above row reads
+    logic [11:0] key_unit;         // unit of the TB
+  } announce_t;
+
+  // --------------------------------------------------------------- returned data
+  localparam logic [1:0] ROUTE_TOP       = 2'd0;
+  localparam logic [1:0] ROUTE_LEFT      = 2'd1;
+  localparam logic [1:0] ROUTE_COLOCATED = 2'd2;
+  localparam logic [1:0] ROUTE_ROW       = 2'd3;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [9:0]  last_beat;
+    logic [1:0]  serial;           // announcement, for neighbour rows and columns
+    logic [8:0]  word;             // first line memory word of a bottom row
+    logic [11:0] key;              // unit of a bottom row
+  } route_t;
+
+  // --------------------------------------------------------------- neighbour set
+  typedef struct packed {
+    logic [1:0]  serial;
+    logic        top_from_memory;
+    logic        top_requested;
+    logic        left_requested;
+    logic [11:0] x;
+    logic [7:0]  count_top;
+    logic [11:0] key_needed;
+    logic [11:0] key_unit;
+  } gather_t;
+
+  // --------------------------------------------------------------- unit order
+  // Position of a 64x64 unit in decoding order: CTUs in raster order, and the
+  // four units of a 128x128 CTU in z-order.
+  function automatic logic [11:0] unit_key(input logic [5:0] unit_column, input logic [5:0] unit_row,
+                                           input logic ctu_128);
+    if (ctu_128) begin
+      return {unit_row[5:1], unit_column[5:1], unit_row[0], unit_column[0]};
+    end
+    return {unit_row, unit_column};
+  endfunction
+
+endpackage
