@@ -261,10 +261,16 @@ falls after the acknowledge is seen and the acknowledge falls after the
 request is seen low. The held address, write data and read data are never
 reset and stay stable until the other side's acknowledge has fallen.
 
-A transfer to a core register while ``core_rst_n`` is asserted, or before the
-core reset's release has reached the fabric side, ends with the ERROR
-response. So does a transfer whose request is pending when the core reset is
-asserted.
+A transfer to a core register takes 4 to 8 wait states. A transfer to a
+core register while ``core_rst_n`` is asserted, or before the core reset's
+release has reached the fabric side, ends with the ERROR response after one
+wait state. So does a transfer whose request is pending when the core reset
+is asserted. When the core reset comes just after the core side has
+acknowledged, the transfer ends with OKAY if the acknowledge reaches the bus
+side first and with ERROR otherwise, and both outcomes are correct. The core
+side acts on a request only after it has seen the request low once since its
+own reset, so a request raised before or during a core reset is never
+performed.
 
 Resets
 ======
@@ -272,8 +278,10 @@ Resets
 Both resets are active low and asserted asynchronously. ``fabric_rst_n`` is
 the bus's HRESETn and is released synchronously to ``fabric_clk`` by the
 system. ``core_rst_n`` is released inside the block through a two-stage
-synchronizer. Every register but those of the synchronizers is reset
-synchronously, and every clock gate is enabled while its domain is in reset.
+synchronizer. Every control register is reset synchronously. Data registers
+of FIFOs and pipelines, whose contents are never used before they are
+written, and the synchronizers carry no reset. Every clock gate is enabled
+while its domain is in reset.
 
 Each reset must stay asserted for at least 8 cycles of both ``core_clk`` and
 ``fabric_clk``. This covers the synchronizers, the clock gates and a crossing
@@ -287,7 +295,9 @@ release. A pending AHB transfer to a core register ends with ERROR.
 
 A fabric reset alone returns the AHB slave to idle and raises ``hreadyout``.
 A core-side access that has started completes in the core domain, and its
-acknowledge is dropped. The slave accepts a transfer in the first cycle after
+acknowledge is dropped, so the access may or may not have been performed.
+Once the core side has seen the fabric reset, two core cycles later, it
+starts no new access. The slave accepts a transfer in the first cycle after
 the reset ends.
 
 Test
