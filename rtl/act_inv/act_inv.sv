@@ -5,6 +5,7 @@
 module act_inv (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // residual beats of the passes of one CU
   input  logic             hold_y,
@@ -179,10 +180,23 @@ module act_inv (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_y || push_t) begin
-      held[write_pointer[4:0]] <= push_value;
+  // Each entry has its own clock gate in place of a hold multiplexer.
+  for (genvar i = 0; i < 32; i++) begin : g_entry
+    logic             entry_clk;
+    logic [3:0][12:0] entry;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (((push_y || push_t) && write_pointer[4:0] == 5'(i)) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= push_value;
     end
+
+    assign held[i] = entry;
   end
 
   always_ff @(posedge clk) begin

@@ -69,6 +69,7 @@ module itx
   itx_col u_col (
     .clk             (unit_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .job_valid       (job_valid),
     .job_ready       (job_ready),
     .job_header      (job_header),
@@ -266,7 +267,8 @@ module itx
   logic [31:0]            stage_read_mask;
   logic [31:0][15:0]      stage_read_data;
   logic [1:0]             stage_full;
-  logic [5:0]             reorder_read_pointer;
+  logic [4:0]             low_read_pointer;
+  logic [4:0]             high_read_pointer;
   logic                   job_space;
   logic                   job_push;
   itx_job_t               job_in;
@@ -279,6 +281,7 @@ module itx
   itx_stage u_stage (
     .clk               (unit_clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .load_valid        (load_valid),
     .load_parity       (load_parity),
     .load_column       (load_column),
@@ -316,7 +319,8 @@ module itx
     .read_mask            (stage_read_mask),
     .fills_done           (fills_done),
     .fills_done_next      (fills_done_next),
-    .reorder_read_pointer (reorder_read_pointer),
+    .low_read_pointer     (low_read_pointer),
+    .high_read_pointer    (high_read_pointer),
     .job_space            (job_space),
     .job_push             (job_push),
     .job                  (job_in),
@@ -362,18 +366,20 @@ module itx
   logic             reorder_busy;
 
   itx_reorder u_reorder (
-    .clk          (unit_clk),
-    .rst_n        (rst_n),
-    .write_valid  (row_out_valid),
-    .write_tag    (row_out_tag),
-    .write_data   (row_out),
-    .head_valid   (head_valid),
-    .head_data    (head_data),
-    .head_role    (head_role),
-    .head_last    (head_last),
-    .pop          (head_pop),
-    .read_pointer (reorder_read_pointer),
-    .busy         (reorder_busy)
+    .clk               (unit_clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .write_valid       (row_out_valid),
+    .write_tag         (row_out_tag),
+    .write_data        (row_out),
+    .head_valid        (head_valid),
+    .head_data         (head_data),
+    .head_role         (head_role),
+    .head_last         (head_last),
+    .pop               (head_pop),
+    .low_read_pointer  (low_read_pointer),
+    .high_read_pointer (high_read_pointer),
+    .busy              (reorder_busy)
   );
 
   logic     job_valid_out;
@@ -414,6 +420,7 @@ module itx
   act_inv u_act_inv (
     .clk          (unit_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .hold_y       (act_hold),
     .middle       (act_middle),
     .final_pass   (act_final),

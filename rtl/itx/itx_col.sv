@@ -8,6 +8,7 @@ module itx_col
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // job stream
   input  logic                   job_valid,
@@ -299,27 +300,53 @@ module itx_col
   // ------------------------------------------------------------------ buffers
   // Lanes beyond the column height are loaded as zero, since the fill buffer
   // holds stale or never-written values there.
-  always_ff @(posedge clk) begin
-    if (coef_accept) begin
-      for (int i = 0; i < 4; i++) begin
-        fill_data[{in_beat, 2'(i)}] <= job_data[16 * i +: 16];
-      end
-    end
-    if (meta_write) begin
-      fill_meta <= meta_now;
+  // The fill beats and the compute register have their own clock gates in
+  // place of hold multiplexers.
+  for (genvar beat = 0; beat < 8; beat++) begin : g_fill
+    logic             beat_clk;
+    logic [3:0][15:0] beat_data;
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      ((coef_accept && in_beat == 3'(beat)) | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      beat_data <= job_data;
     end
 
-    if (transfer) begin
-      compute_meta <= next_meta;
-      for (int k = 0; k < 32; k++) begin
-        if (k >= (4 << next_rows_code)) begin
-          compute_data[k] <= 16'd0;
-        end else if (bypass && k[4:2] == in_beat) begin
-          compute_data[k] <= job_data[16 * (k % 4) +: 16];
-        end else begin
-          compute_data[k] <= fill_data[k];
-        end
+    for (genvar i = 0; i < 4; i++) begin : g_lane
+      assign fill_data[4 * beat + i] = beat_data[i];
+    end
+  end
+
+  logic compute_clk;
+
+  clock_gate u_compute_gate (
+    .clk         (clk),
+    .enable      (transfer | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (compute_clk)
+  );
+
+  always_ff @(posedge compute_clk) begin
+    compute_meta <= next_meta;
+    for (int k = 0; k < 32; k++) begin
+      if (k >= (4 << next_rows_code)) begin
+        compute_data[k] <= 16'd0;
+      end else if (bypass && k[4:2] == in_beat) begin
+        compute_data[k] <= job_data[16 * (k % 4) +: 16];
+      end else begin
+        compute_data[k] <= fill_data[k];
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (meta_write) begin
+      fill_meta <= meta_now;
     end
   end
 

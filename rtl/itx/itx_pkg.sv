@@ -65,7 +65,8 @@ package itx_pkg;
 
   typedef struct packed {
     logic [1:0] role;
-    logic [4:0] base;
+    logic [3:0] base_low;
+    logic [3:0] base_high;
     logic [3:0] pair;
     logic [2:0] log2w_m2;
     logic       last_row;

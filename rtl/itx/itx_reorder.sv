@@ -1,5 +1,5 @@
 // ============================================================================
-// itx_reorder.sv : row results to raster order, 32 beats
+// itx_reorder.sv : row results to raster order, two 16-beat buffers
 // ============================================================================
 
 module itx_reorder
@@ -7,6 +7,7 @@ module itx_reorder
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // row pass results
   input  logic             write_valid,
@@ -19,96 +20,162 @@ module itx_reorder
   output logic [1:0]       head_role,
   output logic             head_last,
   input  logic             pop,
-  output logic [5:0]       read_pointer,
+  output logic [4:0]       low_read_pointer,
+  output logic [4:0]       high_read_pointer,
 
   output logic             busy
 );
 
   // Pair t of a W-wide row gives columns 2t, 2t+1 (half t%2 of beat t/2) and
-  // columns W-2-2t, W-1-2t (the other half of beat W/4-1-t/2). A row owns
-  // W/4 consecutive beats from its base.
-  logic [31:0][3:0][15:0] beat_data;
-  logic [31:0][1:0]       half_valid;
-  logic [31:0][1:0]       beat_role;
-  logic [31:0]            beat_last;
+  // columns W-2-2t, W-1-2t (the other half of beat W/4-1-t/2). The first
+  // half of a row goes to the low buffer and the second half to the high
+  // buffer, so each buffer takes one port and needs no source multiplexer.
+  // A 4-wide row is one beat in the low buffer. A row owns W/8 consecutive
+  // beats of each buffer.
+  logic [1:0][15:0][3:0][15:0] beat_data;
+  logic [1:0][15:0][1:0]       half_valid;
+  logic [1:0][15:0][1:0]       beat_role;
+  logic [1:0][15:0]            beat_last;
+  logic [1:0][15:0]            beat_switch;
 
   // ------------------------------------------------------------------ write addresses
-  logic [4:0] row_beats_m1;
-  logic [3:0] step;
-  logic [4:0] beat_a;
-  logic [4:0] beat_b;
-  logic       half_a;
-  logic       half_b;
-  logic       last_a;
-  logic       last_b;
+  logic             single;
+  logic [2:0]       step;
+  logic [2:0]       half_beats_m1;
+  logic [1:0][3:0]  write_beat;
+  logic [1:0][1:0]  write_half;
+  logic [1:0]       write_last;
+  logic [1:0]       write_switch;
+  logic [1:0][31:0] bus_low;
+  logic [1:0][31:0] bus_high;
 
-  assign row_beats_m1 = 5'((1 << write_tag.log2w_m2) - 1);
-  assign step         = {1'b0, write_tag.pair[3:1]};
-  assign beat_a       = write_tag.base + 5'(step);
-  assign beat_b       = write_tag.base + row_beats_m1 - 5'(step);
-  assign half_a       = write_tag.pair[0];
-  assign half_b       = !write_tag.pair[0];
-  assign last_a       = write_tag.last_row && (5'(step) == row_beats_m1);
-  assign last_b       = write_tag.last_row && (step == 4'd0);
+  assign single           = (write_tag.log2w_m2 == 3'd0);
+  assign step             = write_tag.pair[3:1];
+  assign half_beats_m1    = 3'((1 << write_tag.log2w_m2) / 2 - 1);
+  assign write_beat[0]    = write_tag.base_low + 4'(step);
+  assign write_beat[1]    = write_tag.base_high + 4'(half_beats_m1 - step);
+  assign write_half[0]    = single ? 2'b11 : (write_tag.pair[0] ? 2'b10 : 2'b01);
+  assign write_half[1]    = single ? 2'b00 : (write_tag.pair[0] ? 2'b01 : 2'b10);
+  assign write_last[0]    = write_tag.last_row && single;
+  assign write_last[1]    = write_tag.last_row && (step == 3'd0);
+  assign write_switch[0]  = !single && (step == half_beats_m1);
+  assign write_switch[1]  = (step == 3'd0);
+  assign bus_low[0]       = {write_data[1], write_data[0]};
+  assign bus_high[0]      = single ? {write_data[2], write_data[3]} : {write_data[1], write_data[0]};
+  assign bus_low[1]       = {write_data[2], write_data[3]};
+  assign bus_high[1]      = {write_data[2], write_data[3]};
 
   // ------------------------------------------------------------------ storage
-  // A one-hot copy of the read pointer selects the head without a decoder.
-  logic [31:0] read_select;
+  // Each half beat has its own clock gate in place of a hold multiplexer.
+  for (genvar s = 0; s < 2; s++) begin : g_side
+    for (genvar i = 0; i < 16; i++) begin : g_beat
+      for (genvar h = 0; h < 2; h++) begin : g_half
+        logic        write;
+        logic        half_clk;
+        logic [31:0] half_word;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) begin
-      if (write_valid && beat_a == 5'(i)) begin
-        beat_data[i][2 * half_a]     <= write_data[0];
-        beat_data[i][2 * half_a + 1] <= write_data[1];
-        beat_role[i]                 <= write_tag.role;
-        beat_last[i]                 <= last_a;
-      end
-      if (write_valid && beat_b == 5'(i)) begin
-        beat_data[i][2 * half_b]     <= write_data[3];
-        beat_data[i][2 * half_b + 1] <= write_data[2];
-        beat_role[i]                 <= write_tag.role;
-        beat_last[i]                 <= last_b;
+        assign write = write_valid && (write_beat[s] == 4'(i)) && write_half[s][h];
+
+        clock_gate u_clock_gate (
+          .clk         (clk),
+          .enable      (write | ~rst_n),
+          .test_enable (scan_en),
+          .gated_clk   (half_clk)
+        );
+
+        always_ff @(posedge half_clk) begin
+          half_word <= (h == 0) ? bus_low[s] : bus_high[s];
+        end
+
+        assign beat_data[s][i][2 * h]     = half_word[15:0];
+        assign beat_data[s][i][2 * h + 1] = half_word[31:16];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      half_valid   <= '0;
-      read_pointer <= 6'd0;
-      read_select  <= 32'd1;
-    end else begin
-      for (int i = 0; i < 32; i++) begin
-        if (pop && read_select[i]) begin
-          half_valid[i] <= 2'b00;
-        end
-        if (write_valid && beat_a == 5'(i)) begin
-          half_valid[i][half_a] <= 1'b1;
-        end
-        if (write_valid && beat_b == 5'(i)) begin
-          half_valid[i][half_b] <= 1'b1;
+    for (int s = 0; s < 2; s++) begin
+      for (int i = 0; i < 16; i++) begin
+        if (write_valid && write_beat[s] == 4'(i) && write_half[s] != 2'b00) begin
+          beat_role[s][i]   <= write_tag.role;
+          beat_last[s][i]   <= write_last[s];
+          beat_switch[s][i] <= write_switch[s];
         end
       end
+    end
+  end
+
+  // ------------------------------------------------------------------ read state
+  // A one-hot copy of each read pointer selects the head without a decoder.
+  logic                  read_high;
+  logic [1:0][15:0]      read_select;
+  logic [1:0]            side_pop;
+  logic [1:0]            side_valid;
+  logic [1:0][3:0][15:0] side_data;
+  logic [1:0][1:0]       side_role;
+  logic [1:0]            side_last;
+  logic [1:0]            side_switch;
+  logic                  head_switch;
+
+  assign side_pop[0] = pop && !read_high;
+  assign side_pop[1] = pop && read_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_valid        <= '0;
+      low_read_pointer  <= 5'd0;
+      high_read_pointer <= 5'd0;
+      read_select       <= {16'd1, 16'd1};
+      read_high         <= 1'b0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        for (int i = 0; i < 16; i++) begin
+          if (write_valid && write_beat[s] == 4'(i)) begin
+            half_valid[s][i] <= ((side_pop[s] && read_select[s][i]) ? 2'b00 : half_valid[s][i])
+                              | write_half[s];
+          end else if (side_pop[s] && read_select[s][i]) begin
+            half_valid[s][i] <= 2'b00;
+          end
+        end
+        if (side_pop[s]) begin
+          read_select[s] <= {read_select[s][14:0], read_select[s][15]};
+        end
+      end
+      if (side_pop[0]) begin
+        low_read_pointer <= low_read_pointer + 5'd1;
+      end
+      if (side_pop[1]) begin
+        high_read_pointer <= high_read_pointer + 5'd1;
+      end
       if (pop) begin
-        read_pointer <= read_pointer + 6'd1;
-        read_select  <= {read_select[30:0], read_select[31]};
+        read_high <= head_switch ? !read_high : read_high;
       end
     end
   end
 
   // ------------------------------------------------------------------ head
   always_comb begin
-    head_valid = 1'b0;
-    head_data  = '0;
-    head_role  = '0;
-    head_last  = 1'b0;
-    for (int i = 0; i < 32; i++) begin
-      head_valid = head_valid | (read_select[i] & (&half_valid[i]));
-      head_data  = head_data | ({64{read_select[i]}} & beat_data[i]);
-      head_role  = head_role | ({2{read_select[i]}} & beat_role[i]);
-      head_last  = head_last | (read_select[i] & beat_last[i]);
+    for (int s = 0; s < 2; s++) begin
+      side_valid[s]  = 1'b0;
+      side_data[s]   = '0;
+      side_role[s]   = '0;
+      side_last[s]   = 1'b0;
+      side_switch[s] = 1'b0;
+      for (int i = 0; i < 16; i++) begin
+        side_valid[s]  = side_valid[s] | (read_select[s][i] & (&half_valid[s][i]));
+        side_data[s]   = side_data[s] | ({64{read_select[s][i]}} & beat_data[s][i]);
+        side_role[s]   = side_role[s] | ({2{read_select[s][i]}} & beat_role[s][i]);
+        side_last[s]   = side_last[s] | (read_select[s][i] & beat_last[s][i]);
+        side_switch[s] = side_switch[s] | (read_select[s][i] & beat_switch[s][i]);
+      end
     end
   end
+
+  assign head_valid  = side_valid[read_high];
+  assign head_data   = side_data[read_high];
+  assign head_role   = side_role[read_high];
+  assign head_last   = side_last[read_high];
+  assign head_switch = side_switch[read_high];
 
   assign busy = |half_valid;
 

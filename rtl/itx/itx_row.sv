@@ -24,8 +24,9 @@ module itx_row
   output logic [7:0]             fills_done,
   output logic [7:0]             fills_done_next,
 
-  // reorder buffer space, in beats
-  input  logic [5:0]             reorder_read_pointer,
+  // reorder buffer space, in beats of each half
+  input  logic [4:0]             low_read_pointer,
+  input  logic [4:0]             high_read_pointer,
 
   // output jobs
   input  logic                   job_space,
@@ -45,16 +46,20 @@ module itx_row
   logic       current_valid;
   logic [2:0] row;
   logic [3:0] pair;
-  logic [4:0] base;
-  logic [5:0] alloc_pointer;
+  logic [3:0] base_low;
+  logic [3:0] base_high;
+  logic [4:0] low_alloc_pointer;
+  logic [4:0] high_alloc_pointer;
 
   // ------------------------------------------------------------------ issue
-  // A row reserves its beats of the reorder buffer when it starts, so the
+  // A row reserves its beats of both reorder buffers when it starts, so the
   // pass never stalls once a row has begun.
   logic [3:0] pairs_m1;
   logic [2:0] rows_m1;
-  logic [5:0] row_beats;
-  logic [5:0] used_beats;
+  logic [4:0] low_beats;
+  logic [4:0] high_beats;
+  logic [4:0] low_used;
+  logic [4:0] high_used;
   logic       source_ready;
   logic       row_start;
   logic       opens_now;
@@ -67,12 +72,16 @@ module itx_row
 
   assign pairs_m1     = 4'((1 << current.log2w_m2) - 1);
   assign rows_m1      = current.eight_rows ? 3'd7 : 3'd3;
-  assign row_beats    = 6'(1 << current.log2w_m2);
-  assign used_beats   = alloc_pointer - reorder_read_pointer;
+  assign low_beats    = (current.log2w_m2 == 3'd0) ? 5'd1 : 5'((1 << current.log2w_m2) / 2);
+  assign high_beats   = 5'((1 << current.log2w_m2) / 2);
+  assign low_used     = low_alloc_pointer - low_read_pointer;
+  assign high_used    = high_alloc_pointer - high_read_pointer;
   assign source_ready = !current.staged || stage_full[current.parity];
   assign row_start    = (pair == 4'd0);
   assign opens_now    = current.opens_job && (row == 3'd0) && row_start;
-  assign space_ok     = ((7'(used_beats) + 7'(row_beats)) <= 7'd32) && (!opens_now || job_space);
+  assign space_ok     = ((6'(low_used) + 6'(low_beats)) <= 6'd16)
+                     && ((6'(high_used) + 6'(high_beats)) <= 6'd16)
+                     && (!opens_now || job_space);
   assign issue        = current_valid && source_ready && (!row_start || space_ok);
   assign pair_last    = (pair == pairs_m1);
   assign row_last     = (row == rows_m1);
@@ -84,11 +93,13 @@ module itx_row
       current_valid <= 1'b0;
       row           <= 3'd0;
       pair          <= 4'd0;
-      alloc_pointer <= 6'd0;
+      low_alloc_pointer  <= 5'd0;
+      high_alloc_pointer <= 5'd0;
       fills_done    <= 8'd0;
     end else begin
       if (issue && row_start) begin
-        alloc_pointer <= alloc_pointer + row_beats;
+        low_alloc_pointer  <= low_alloc_pointer + low_beats;
+        high_alloc_pointer <= high_alloc_pointer + high_beats;
       end
 
       if (issue) begin
@@ -115,7 +126,8 @@ module itx_row
       current <= item;
     end
     if (issue && row_start) begin
-      base <= alloc_pointer[4:0];
+      base_low  <= low_alloc_pointer[3:0];
+      base_high <= high_alloc_pointer[3:0];
     end
   end
 
@@ -165,11 +177,12 @@ module itx_row
   assign pass_valid        = issue;
   assign pass_coef         = coef_q;
   assign pass_correction   = correction_q;
-  assign pass_tag.role     = current.role;
-  assign pass_tag.base     = row_start ? alloc_pointer[4:0] : base;
-  assign pass_tag.pair     = pair;
-  assign pass_tag.log2w_m2 = current.log2w_m2;
-  assign pass_tag.last_row = current.last_group && row_last;
+  assign pass_tag.role      = current.role;
+  assign pass_tag.base_low  = row_start ? low_alloc_pointer[3:0] : base_low;
+  assign pass_tag.base_high = row_start ? high_alloc_pointer[3:0] : base_high;
+  assign pass_tag.pair      = pair;
+  assign pass_tag.log2w_m2  = current.log2w_m2;
+  assign pass_tag.last_row  = current.last_group && row_last;
 
   assign busy = current_valid;
 

@@ -5,6 +5,7 @@
 module itx_stage (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // loader words from the transpose slots
   input  logic              load_valid,
@@ -65,14 +66,26 @@ module itx_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      for (int c = 0; c < 32; c++) begin
-        if (enable[b][c]) begin
-          for (int r = 0; r < 4; r++) begin
-            sample[b][r][c] <= (c >= 8 && c < 16) ? bus_high[b][r] : bus_low[b][r];
-          end
-        end
+  // ------------------------------------------------------------------ storage
+  // Each word has its own clock gate in place of a hold multiplexer.
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    for (genvar c = 0; c < 32; c++) begin : g_column
+      logic             word_clk;
+      logic [3:0][15:0] word;
+
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (enable[b][c] | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (word_clk)
+      );
+
+      always_ff @(posedge word_clk) begin
+        word <= (c >= 8 && c < 16) ? bus_high[b] : bus_low[b];
+      end
+
+      for (genvar r = 0; r < 4; r++) begin : g_row
+        assign sample[b][r][c] = word[r];
       end
     end
   end
