@@ -55,7 +55,8 @@ module itx_outq (
 
   assign out_valid = valid[0] & rst_n;
   assign out_data  = data[0];
-  assign out_last  = last[0];
+  // The last flag carries no reset, so it is qualified to stay known.
+  assign out_last  = last[0] & valid[0];
 
   // ------------------------------------------------------------------ checks
   no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
