@@ -1,0 +1,36 @@
+# ============================================================================
+# checks.mk : reset, scan and clock tree checks
+# ============================================================================
+#
+# Included by the project's Makefile after tools.mk, whose folders and flow
+# call it uses. Each target exits non-zero on a miss.
+#
+#   make xcheck          four-state run of the RTL from an unknown start (Poppy)
+#   make xcheck-netlist  the same on the synthesized netlist
+#   make scan-check      chain trace and shift run of the placed netlist (Poppy)
+#   make clock-report    clock tree by mode and corner, routed database (laypnr)
+
+CHECKS = $(FLOW_ROOT)/tools
+
+.PHONY: xcheck xcheck-netlist scan-check clock-report
+
+xcheck:
+	$(CHECKS)/xcheck.sh --dir $(BUILD)/xcheck/rtl
+
+xcheck-netlist: $(SYNTH_DIR)/ilkley_cip.v
+	$(CHECKS)/xcheck.sh --netlist $< --dir $(BUILD)/xcheck/synth
+
+# The placed netlist is written beside its DEF, with the chains stitched.
+scan-check: $(VIEWS)/3_place.def
+	$(CHECKS)/scan.sh $(VIEWS)/3_place.v --dir $(BUILD)/scan
+
+# CLOCK_STAGE names a stage after the tree and routing whose database and
+# extracted parasitics sit in the flow's results.
+CLOCK_STAGE ?= 6_final
+
+clock-report: $(RESULTS)/$(CLOCK_STAGE).odb
+	@mkdir -p $(REPORTS)
+	$(RUN) CLOCK_DB=$< CLOCK_SPEF=$(RESULTS)/$(CLOCK_STAGE).spef CLOCK_REPORT=$(REPORTS)/clock_report.txt \
+	  CLOCK_WORK_DIR=$(REPORTS)/clock_report RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_report.tcl \
+	  RUN_LOG_NAME_STEM=clock_report
+	@grep -q '^CLOCK REPORT PASS' $(REPORTS)/clock_report.txt

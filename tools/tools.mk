@@ -1,0 +1,199 @@
+# ============================================================================
+# tools.mk : synthesis, layout and equivalence on gatesyn, laypnr, eqcheck
+# ============================================================================
+#
+# Included by the project's Makefile. A step reruns only when the content of
+# its inputs changes: each keeps a SHA-256 stamp of what it reads, and the
+# stamp file is rewritten only when that differs.
+#
+#   make synth          gatesyn netlist and cells by unit
+#   make floorplan      layout flow to the floorplan (laypnr)
+#   make place          layout flow through detailed placement
+#   make place-checks   constraints, macros, supplies, floorplan and scan
+#   make place-timing   setup timing by unit, functional mode, slow corner
+#   make equivalence    eqcheck of the placed netlist against the RTL
+#   make ci-place       all of the above but timing, as CI runs it
+
+FLOW_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD     ?= $(FLOW_ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+
+GATESYN   ?= gatesyn
+LAYPNR    ?= /usr/local/bin/laypnr
+EQCHECK   ?= eqcheck
+
+SYNTH_DIR  = $(BUILD)/synth
+LAYOUT_DIR = $(BUILD)/layout
+VIEWS      = $(BUILD)/views
+STAMPS     = $(BUILD)/stamps
+REPORTS    = $(BUILD)/reports
+RESULTS    = $(LAYOUT_DIR)/results/asap7/ilkley_cip/base
+
+# the shared package first, then the other packages, then every module
+RTL_ALL    = $(sort $(shell cd $(FLOW_ROOT) && find rtl -name '*.sv'))
+RTL_FILES ?= rtl/common/ilkley_pkg.sv \
+             $(filter-out rtl/common/ilkley_pkg.sv,$(filter %_pkg.sv,$(RTL_ALL))) \
+             $(filter-out %_pkg.sv,$(RTL_ALL))
+SDC        = $(FLOW_ROOT)/flow/constraints/ilkley_cip.sdc
+FLOW_CONFIG = $(FLOW_ROOT)/flow/config.mk
+
+# slow corner, RVT and LVT, SRAM views last
+NLDM = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBERTY_FILES = $(foreach vt,R L,$(addprefix $(NLDM)/asap7sc7p5t_, \
+                  AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                  OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+                  SEQ_$(vt)VT_SS_nldm_220123.lib)) \
+                $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram_256x128.lib
+
+.PHONY: FORCE
+FORCE:
+
+# $(call content,STAMP,FILES,WORDS): rewrite STAMP only when the content of
+# FILES or the words differ from the last run
+define content
+	@mkdir -p $(dir $(1))
+	@{ echo '$(strip $(3))'; cd $(FLOW_ROOT) && cat $(2); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# ==================================================================== synthesis
+
+.PHONY: synth
+synth: $(SYNTH_DIR)/ilkley_cip.v
+
+$(STAMPS)/synth.sha: FORCE
+	$(call content,$@,$(RTL_FILES) tools/synth.tcl flow/constraints/ilkley_cip.sdc,$(RTL_FILES) $(LIBERTY_FILES))
+
+$(SYNTH_DIR)/ilkley_cip.v: $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	cd $(FLOW_ROOT) && printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
+	cd $(FLOW_ROOT) && FLOW_HOME=$(FLOW_HOME) FLOW_ROOT=$(FLOW_ROOT) LIBERTY_FILES="$(LIBERTY_FILES)" \
+	  $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/files.f > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/cells_by_unit.txt
+
+# ==================================================================== layout
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
+         DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(LAYOUT_DIR) FLOW_ROOT=$(FLOW_ROOT) \
+         SYNTH_NETLIST=$(SYNTH_DIR)/ilkley_cip.v OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
+         SKIP_REPORT_METRICS=1
+
+# $(call stage,NAME,UPSTREAM,HOOKS): run the flow's step NAME when the
+# content of its upstream result, its hooks or the settings changes. The flow
+# writes the constraints out once read, as flat lists of cells; the later
+# steps read the constraints' own text instead, since the crossing's register
+# sets and the port budgets follow the netlist.
+define stage
+$(STAMPS)/$(1).sha: $(2) FORCE
+	$$(call content,$$@,$(2) $(3) flow/config.mk flow/constraints/ilkley_cip.sdc)
+
+$(RESULTS)/$(1).odb: $(STAMPS)/$(1).sha
+	$$(ORFS) do-$(1)
+	$$(if $$(filter 1_synth 2_1_floorplan,$(1)),cp $$(SDC) $(RESULTS)/$(1).sdc)
+endef
+
+
+$(RESULTS)/1_2_yosys.v: $(SYNTH_DIR)/ilkley_cip.v $(SDC)
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_DIR)/ilkley_cip.v $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+
+$(eval $(call stage,1_synth,$(RESULTS)/1_2_yosys.v,))
+$(eval $(call stage,2_1_floorplan,$(RESULTS)/1_synth.odb,flow/floorplan.tcl flow/scan_swap.tcl))
+$(eval $(call stage,2_2_floorplan_macro,$(RESULTS)/2_1_floorplan.odb,flow/macros.tcl))
+$(eval $(call stage,2_3_floorplan_tapcell,$(RESULTS)/2_2_floorplan_macro.odb,flow/spares.tcl flow/spare_reach.tcl))
+$(eval $(call stage,2_4_floorplan_pdn,$(RESULTS)/2_3_floorplan_tapcell.odb,flow/pdn.tcl))
+$(eval $(call stage,3_1_place_gp_skip_io,$(RESULTS)/2_4_floorplan_pdn.odb,))
+$(eval $(call stage,3_2_place_iop,$(RESULTS)/3_1_place_gp_skip_io.odb,flow/pins.tcl))
+$(eval $(call stage,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb,flow/scan_stitch.tcl))
+$(eval $(call stage,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb,))
+$(eval $(call stage,3_5_place_dp,$(RESULTS)/3_4_place_resized.odb,))
+
+# the flow's later steps read the floorplan under its stage name
+$(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/2_4_floorplan_pdn.odb
+	$(ORFS) do-2_floorplan do-2_floorplan.sdc
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_5_place_dp.odb
+	$(ORFS) do-3_place do-3_place.sdc
+
+# OpenROAD and signoff read DEF, not laypnr's database
+$(VIEWS)/%.def: $(RESULTS)/%.odb
+	@mkdir -p $(VIEWS)
+	EXPORT_DB=$< EXPORT_DIR=$(VIEWS) $(LAYPNR) -threads $(THREADS) -exit $(FLOW_ROOT)/tools/export.tcl \
+	  > $(VIEWS)/$*.export.log 2>&1 || { tail -5 $(VIEWS)/$*.export.log; exit 1; }
+
+.PHONY: floorplan place
+floorplan: $(RESULTS)/2_floorplan.odb $(VIEWS)/2_floorplan.def
+place: $(RESULTS)/3_place.odb $(VIEWS)/3_place.def
+
+# ==================================================================== checks
+
+RUN = $(ORFS) run
+
+.PHONY: place-checks
+place-checks: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
+	$(foreach mode,func shift layout,$(RUN) SDC_MODE=$(mode) CHECK_DB=$(RESULTS)/3_place.odb \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_$(mode) &&) true
+	$(RUN) CHECK_STAGE=floorplan CHECK_DB=$(RESULTS)/2_floorplan.odb \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+	$(RUN) CHECK_STAGE=place CHECK_DB=$(RESULTS)/3_place.odb \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_place
+
+.PHONY: place-timing
+place-timing: $(RESULTS)/3_place.odb
+	@mkdir -p $(REPORTS)
+	$(RUN) REPORT_FILE=$(REPORTS)/place_timing.txt RUN_SCRIPT=$(FLOW_ROOT)/flow/report_timing.tcl \
+	  RUN_LOG_NAME_STEM=place_timing > $(REPORTS)/place_timing_paths.txt
+	@cat $(REPORTS)/place_timing.txt
+
+# ==================================================================== equivalence
+
+# eqcheck refuses paths through links and inputs in its own folder, so it runs
+# in the real folder with its inputs one below. The reference lacks the scan
+# outputs and the netlist is compared with scan_en held low.
+EQ_DIR = $(shell mkdir -p $(BUILD)/equivalence && cd $(BUILD)/equivalence && pwd -P)
+
+.PHONY: equivalence
+equivalence: $(EQ_DIR)/verdict.txt
+
+$(STAMPS)/equivalence.sha: $(RESULTS)/3_place.odb $(SYNTH_DIR)/ilkley_cip.v FORCE
+	$(call content,$@,$(RESULTS)/3_place.odb $(RTL_FILES) tools/export.tcl,$(RTL_FILES))
+
+$(EQ_DIR)/verdict.txt: $(STAMPS)/equivalence.sha
+	rm -rf $(EQ_DIR)/in $(EQ_DIR)/verdict.txt && mkdir -p $(EQ_DIR)/in
+	EXPORT_DB=$(RESULTS)/3_place.odb EXPORT_DIR=$(EQ_DIR)/in EXPORT_EQUIVALENCE=1 \
+	  $(LAYPNR) -threads $(THREADS) -exit $(FLOW_ROOT)/tools/export.tcl > $(EQ_DIR)/export.log 2>&1
+	cd $(FLOW_ROOT) && $(GATESYN) ref --top ilkley_cip $(addprefix --lib ,$(LIBERTY_FILES)) --remove-port scan_out \
+	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/3_place_functional.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: ilkley_cip"; \
+	  echo "verilog_design2_top: ilkley_cip"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(foreach lib,$(LIBERTY_FILES),'$(lib)')))]"; \
+	  echo "mode: replace"; \
+	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt; \
+	    then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [core_clk, fabric_clk]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	} > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep 'Verdict' eqcheck.log | tail -1 | tee verdict.new; \
+	  if [ $$status -eq 0 ]; then mv verdict.new verdict.txt; else exit 1; fi
+
+comma := ,
+
+# ==================================================================== CI
+
+.PHONY: ci-place
+ci-place: synth place place-checks equivalence
