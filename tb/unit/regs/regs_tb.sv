@@ -287,6 +287,7 @@ module regs_tb;
   logic        model_ctu_128;
   logic [31:0] model_status;
   logic [31:0] model_stall [3];
+  logic [2:0]  stall_delayed;
   logic [31:0] model_units;
 
   int cover_collision [3];
@@ -328,6 +329,7 @@ module regs_tb;
       model_stall[1] = 32'd0;
       model_stall[2] = 32'd0;
       model_units    = 32'd0;
+      stall_delayed  = 3'd0;
       if (access) begin
         fail("core access during core reset");
       end
@@ -353,16 +355,16 @@ module regs_tb;
         end
       end
 
-      // counters, a write wins
+      // counters, one cycle behind the stall flags, a write wins
       for (int loop = 0; loop < 3; loop++) begin
         bit loop_write;
         loop_write = access && write && index == 4'(4 + loop);
         if (loop_write) begin
-          if (stall[loop]) begin
+          if (stall_delayed[loop]) begin
             cover_collision[loop]++;
           end
           model_stall[loop] = wdata;
-        end else if (stall[loop]) begin
+        end else if (stall_delayed[loop]) begin
           if (model_stall[loop] == FULL) begin
             cover_saturated[loop]++;
           end else begin
@@ -370,6 +372,7 @@ module regs_tb;
           end
         end
       end
+      stall_delayed = stall;
 
       if (unit_done) begin
         model_units = model_units + 32'd1;
