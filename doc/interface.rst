@@ -240,7 +240,7 @@ Offset   Name            Access  Description
 only while no TB is in the block. ``STATUS`` holds 32 write-one-to-clear bits,
 all reserved and reading zero. A stall counter counts the cycles in which its
 loop has a TB waiting for the transform that the arbiter does not grant, and
-stops at its maximum. A write to a stall counter sets it to the written value.
+stops at its maximum, one cycle after the stall. A write to a stall counter sets it to the written value.
 ``UNITS`` counts the 64x64 units whose last chroma beat has moved, modulo
 2^32.
 
