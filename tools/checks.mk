@@ -34,3 +34,10 @@ clock-report: $(RESULTS)/$(CLOCK_STAGE).odb
 	  CLOCK_WORK_DIR=$(REPORTS)/clock_report RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_report.tcl \
 	  RUN_LOG_NAME_STEM=clock_report
 	@grep -q '^CLOCK REPORT PASS' $(REPORTS)/clock_report.txt
+
+# every tool that the build calls is on the path
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(EQCHECK) poppy; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
