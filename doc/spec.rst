@@ -15,8 +15,23 @@ decoder holds one instance. The block is built in ASAP7 for 1.0 GHz at the
 slow corner and is to be respun metal-only as revision B0.
 
 The ports, the TB header, the register map and the reset behaviour are
-specified in the interface specification. The bit-level function of every
-unit is given in section `Bit-level function`_.
+specified in the document Ilkley-CIP interface and register map. The
+bit-level function of every unit is specified in the document Ilkley-CIP
+bit-level function, which belongs to this specification.
+
+Scope
+=====
+
+The block implements the function that the requirements name: DCT-II
+residuals with zero-out, joint Cb-Cr, inverse ACT, and chroma prediction by
+planar, DC, angular and CCLM. The standard's other residual and prediction
+tools for chroma are outside it. These are transform skip, the other
+transform types of multiple transform selection, the low-frequency
+non-separable transform, chroma BDPCM and, in 4:4:4 single tree, matrix
+intra prediction that chroma takes over from a luma CU. The TB header has no
+field for them, so a stream that uses them must be decoded elsewhere.
+Neighbour availability assumes one slice and one tile per picture and entropy
+coding synchronization switched off.
 
 Data flow
 =========
@@ -266,7 +281,9 @@ Item                                     func                   shift
 ``chroma_*`` input and output delay      520 ps                 20%
 AHB and ``fabric_rst_n``                 1,125 ps               20%
 scan ports                               20% of the period      20%
-driver, load                             ``BUFx4_ASAP7_75t_R``, 5 fF (``chroma_*`` 10 fF)
+driver                                   ``BUFx4_ASAP7_75t_R``  same
+load                                     5 fF, ``chroma_*``     same
+                                         10 fF
 =======================================  =====================  ==============
 
 Setup is timed at SS (0.63 V, 100 C) and hold at FF, with 5% on-chip
@@ -289,6 +306,53 @@ line memory, Cb, Cr, luma, two each  ``fakeram_256x128``  6      16.72 x 84.00  
 
 The macros take 4 x 702.2 + 6 x 1,404.5 = 11,236 um2. Every write is a whole
 word. A chip enable is high only in a cycle that reads or writes.
+
+Size and floorplan
+==================
+
+The first synthesis of the whole design counted the cells by unit. The
+table gives that count (slow corner, RVT and LVT cells, registers kept) next
+to the plan.
+
+==============  ==========  ===============  ======================================
+Unit            Plan        First synthesis  Largest parts
+==============  ==========  ===============  ======================================
+``coef_rx``     6,000       11,653           three coefficient FIFOs of 16 beats
+``itx``         28,000      68,936           128 Booth products and their trees,
+                                             4,096 bits of row staging
+``pred``        21,000      89,573           prediction core (38,000), reference
+                                             sets of two planes, luma neighbours
+``regs``        2,000       1,370
+total           57,000      171,566
+==============  ==========  ===============  ======================================
+
+The design is three times the planned 50,000 cells. The transform needs
+four outputs per cycle and pass from dot products of up to 32 terms, and the
+prediction core needs four independent reads of up to 257 reference samples,
+because wide angles spread the lanes apart. ``LANES`` stays at 4. At three
+lanes the throughput table is met on paper, but a 4x4 pass takes two cycles
+per column and per row instead of one, which puts the L3 bound at about 20
+cycles against 16. At two lanes the ACT row of the throughput table fails as
+well. The size is an open item of this revision.
+
+The core is sized so that the netlist, the scan flops that replace its
+flops, the spare cells, the well taps and the macros fill 53% of it. With
+39,591 um2 of netlist (28,355 um2 of standard cells and 11,236 um2 of SRAM),
+3,145 um2 of scan growth, 450 um2 of spares and 406 um2 of taps, the core is
+82,216 um2. At 1.5:1 with the long side east-west that gives a core of
+351.2 um by 234.1 um and a die of 355.6 um by 238.5 um.
+
+The floorplan follows the data flow. The four transpose SRAMs stand upright
+in the northwest corner above the transform, and the six line memory SRAMs
+stand in three back-to-back pairs, pins outward, along the north edge above
+the prediction region. Every SRAM is flush with the core's north edge and has
+a strip on its pin side kept free for about five hold buffers per input. Soft
+blockages keep cells out of the mouths of the channels between SRAMs. The
+coefficient pins are on the west edge, the luma pins on the north edge, the
+chroma pins on the east edge, and the AHB, clock, reset and scan pins on the
+south edge, with ``core_clk`` at the southwest corner. Signals route on M2 to
+M7. The grid has follow-pin rails on M1 and M2, straps on M5 and M6, a mesh on
+M7 with the supply pins, and M5 straps over each SRAM's M4 supply pins.
 
 Metal-only respin provisions
 ============================
