@@ -45,7 +45,7 @@ module regs_stall_counter (
     end else if (write) begin
       full <= &wdata;
     end else if (count_q & ~full) begin
-      full <= &next_value;
+      full <= &{value[31:1], ~value[0]};
     end
   end
 
