@@ -121,28 +121,31 @@ when its residual can drain without a later grant.
   its loop (coded or not) has been granted. A CCLM TB's prediction needs the
   co-located luma, which the luma partition reconstructs from those
   residuals, and the loop cannot pass the CCLM TB before it.
-* A chroma TB is also held until every earlier joint TB of the other chroma
-  loop has been granted, since the joint residual's partner sits in its own
-  loop.
-* A joint Cb-Cr TB is eligible when every earlier luma TB and every earlier
-  TB of the other chroma loop that needs the transform has been granted. Its
-  residual enters both chroma loops, so both must have reached it.
+* A chroma TB is also held until every earlier TB of the other chroma loop
+  that needs the transform has been granted. The two loops share one
+  prediction core, which predicts one TB at a time, and the luma partition
+  answers their CCLM requests in order, so the loops take their TBs in the
+  merged stream order (Cb k, Cr k, Cb k+1).
+* A joint Cb-Cr TB is also held until every earlier luma TB has been
+  granted. Its residual enters both chroma loops, so both must have reached
+  it.
 * An ACT transform unit is granted as one job, led by its luma TB, once no
   earlier chroma TB waits for the transform. The arbiter stays locked to the
   unit until its Cr component has been streamed, and its chroma TBs are
   never granted alone.
 
-The transform returns residuals in grant order and each chroma loop takes
-its TBs in stream order, so a chroma TB may only be granted once everything
-that its loop consumes before it has been granted. The rules are kept as
-exact counts of the earlier jobs still waiting, set when a header arrives and
-decremented at each grant.
+The transform returns residuals in grant order and the chroma loops take
+their TBs in the merged stream order, so a chroma TB may only be granted once
+everything that either loop consumes before it has been granted. Chroma TBs
+are therefore granted in their merged stream order, and luma TBs may overtake
+them. The rules are kept as exact counts of the earlier jobs still waiting,
+set when a header arrives and decremented at each grant.
 
 With these rules every granted residual drains, because each chroma TB only
-waits for TBs earlier in its own loop and for luma reconstruction, and
-neither of those waits for a later grant. Each loop's stall flag is set while
-its head TB waits and is not granted, and counts into the loop's stall
-counter.
+waits for chroma TBs earlier in the merged stream order and for luma
+reconstruction, and neither of those waits for a later grant. Each loop's
+stall flag is set while its head TB waits and is not granted, and counts
+into the loop's stall counter.
 
 Neighbour storage
 -----------------

@@ -26,12 +26,12 @@ module seq_dep
   output logic [2:0]                 stall
 );
 
-  // Both chroma loops consume their TBs in stream order, and the transform
-  // returns residuals in grant order. A chroma job is therefore held back
-  // until everything its loop consumes before it has been granted: luma jobs
-  // ahead of the latest CCLM TB of the loop (coded or not), joint jobs of the
-  // other loop (their partner TB sits in this loop), and for a joint job all
-  // earlier luma jobs and jobs of the other loop.
+  // The transform returns residuals in grant order. The chroma loops take
+  // their TBs in stream order and share one prediction core, whose CCLM luma
+  // requests are answered in order, so chroma jobs are granted in their
+  // merged stream order. A chroma job waits for every earlier job of the
+  // other chroma loop and for the luma jobs ahead of the latest CCLM TB of its
+  // loop (coded or not). A CCLM or joint job waits for every earlier luma job.
 
   // Counts are prepared from registers and this cycle's grant only selects
   // the value one lower, to keep the grant path short.
@@ -39,9 +39,8 @@ module seq_dep
 
   assign header_joint = (header.joint_mode != 2'd0);
 
-  logic [2:1]                 luma_clear;
-  logic [2:1]                 other_clear;
-  logic [2:1][COUNT_BITS-1:0] joint_depth;
+  logic [2:1] luma_clear;
+  logic [2:1] other_clear;
 
   for (genvar c = 1; c < 3; c++) begin : g_chroma
     localparam int O = 3 - c;
@@ -49,11 +48,8 @@ module seq_dep
     logic                  header_here;
     logic [COUNT_BITS-1:0] barrier;
     logic [COUNT_BITS-1:0] barrier_load;
-    logic [COUNT_BITS-1:0] depth_load;
     logic [COUNT_BITS-1:0] luma_wait_in;
-    logic [COUNT_BITS-1:0] other_wait_in;
     logic                  luma_clear_in;
-    logic                  other_clear_in;
     logic                  head_luma_clear;
     logic                  head_other_clear;
 
@@ -74,28 +70,12 @@ module seq_dep
       end
     end
 
-    // --------------------------------------------------------------- pending joint jobs
-    // Grants of this loop still due before its youngest joint job is granted.
-    assign depth_load = (job_push[c] && header_joint) ? job_count[c] + 1'b1 : joint_depth[c];
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        joint_depth[c] <= '0;
-      end else if (job_pop[c] && (depth_load != '0)) begin
-        joint_depth[c] <= depth_load - 1'b1;
-      end else begin
-        joint_depth[c] <= depth_load;
-      end
-    end
-
     // --------------------------------------------------------------- wait counts of a new job
     // A job that falls through an empty queue is judged on these counts as
     // they stand, without this cycle's grant, to keep the grant out of its
     // own request.
-    assign luma_wait_in   = (header_cclm || header_joint) ? job_count[0] : barrier;
-    assign other_wait_in  = header_joint ? job_count[O] : joint_depth[O];
-    assign luma_clear_in  = (header_cclm || header_joint) ? job_empty[0] : (barrier == '0);
-    assign other_clear_in = header_joint ? job_empty[O] : (joint_depth[O] == '0);
+    assign luma_wait_in  = (header_cclm || header_joint) ? job_count[0] : barrier;
+    assign luma_clear_in = (header_cclm || header_joint) ? job_empty[0] : (barrier == '0);
 
     seq_dep_queue #(
       .DEPTH      (DEPTH),
@@ -108,7 +88,7 @@ module seq_dep
       .push             (job_push[c]),
       .pop              (job_pop[c]),
       .luma_wait_in     (luma_wait_in),
-      .other_wait_in    (other_wait_in),
+      .other_wait_in    (job_count[O]),
       .luma_pop         (job_pop[0]),
       .other_pop        (job_pop[O]),
       .head_luma_clear  (head_luma_clear),
@@ -116,7 +96,7 @@ module seq_dep
     );
 
     assign luma_clear[c]  = job_empty[c] ? luma_clear_in : head_luma_clear;
-    assign other_clear[c] = job_empty[c] ? other_clear_in : head_other_clear;
+    assign other_clear[c] = job_empty[c] ? job_empty[O] : head_other_clear;
   end
 
   // --------------------------------------------------------------- eligibility

@@ -140,6 +140,7 @@ module coef_rx_tb
   id_list      pred_list[3];
   id_list      job_order[3];
   int          luma_ids[$];
+  int          chroma_ids[$];
   int          luma_done_at[int];
 
   // knobs of the current phase
@@ -152,7 +153,8 @@ module coef_rx_tb
   int pred_delay_max;
   int residual_slots;
   int pred_slots;
-  int order_checks = 2;
+  bit shared_core;
+  int order_checks = 3;
 
   function automatic int size_code(bit act);
     int r;
@@ -343,11 +345,12 @@ module coef_rx_tb
     end
   endtask
 
-  // Two streams that deadlock a transform with one TB in flight unless
+  // Three streams that deadlock a transform with one TB in flight unless
   // chroma jobs also wait for the luma that an earlier uncoded CCLM TB of
-  // their loop needs, and for an earlier joint job whose partner TB sits in
-  // their loop. The long TB ahead of each sets the round robin so that the
-  // later chroma job would be granted first.
+  // their loop needs, for an earlier joint job whose partner TB sits in their
+  // loop, and (with the shared prediction core) for an earlier job of the
+  // other chroma loop. The long TB ahead of each sets the round robin so that
+  // the later chroma job would be granted first.
   task automatic gen_counterexample_stream();
     void'(add_tb(0, 3, 3, 0, 0, 1'b0, 0, 1'b0, 1'b1));
     void'(add_tb(1, 3, 3, 0, 0, 1'b0, 0, 1'b0, 1'b0));
@@ -363,6 +366,12 @@ module coef_rx_tb
     add_chroma_pair(0, 0, 0, 0, 1'b0, 2);
     void'(add_tb(1, 0, 0, 0, 0, 1'b0, 0, 1'b0, 1'b0));
     void'(add_tb(2, 0, 0, 0, 0, 1'b0, 0, 1'b0, 1'b1));
+
+    void'(add_tb(0, 3, 3, 0, 0, 1'b0, 0, 1'b0, 1'b1));
+    void'(add_tb(1, 0, 0, 0, 0, 1'b0, 0, 1'b0, 1'b0));
+    void'(add_tb(2, 0, 0, 0, 0, 1'b0, 0, 1'b0, 1'b1));
+    void'(add_tb(1, 0, 0, 0, 0, 1'b0, 0, 1'b0, 1'b1));
+    void'(add_tb(2, 0, 0, 0, 0, 1'b0, 0, 1'b0, 1'b0));
   endtask
 
   task automatic build_expectations();
@@ -372,6 +381,7 @@ module coef_rx_tb
       job_order[l].clear();
     end
     luma_ids.delete();
+    chroma_ids.delete();
     luma_done_at.delete();
     foreach (tbs[i]) begin
       if (tbs[i].job) begin
@@ -380,6 +390,7 @@ module coef_rx_tb
       end
       if (tbs[i].loop != 0) begin
         exp_hdr[tbs[i].loop].push(i);
+        chroma_ids.push_back(i);
       end
       if (tbs[i].loop == 0 && tbs[i].job) begin
         luma_ids.push_back(i);
@@ -483,8 +494,8 @@ module coef_rx_tb
 
   // Order rules, checked on every chroma job header. Level 1 checks the
   // CCLM and joint rules, level 2 adds the CCLM barrier of uncoded TBs and
-  // the joint jobs of the other loop. Level 0 leaves deadlock as the only
-  // symptom of a broken rule.
+  // the joint jobs of the other loop, level 3 every earlier job of the other
+  // loop. Level 0 leaves deadlock as the only symptom of a broken rule.
   task automatic check_order(int id);
     tb_rec_t rec;
     int      other;
@@ -527,6 +538,14 @@ module coef_rx_tb
                        exp_job[other].at(k)));
       end
     end
+    if (order_checks == 2) begin
+      return;
+    end
+
+    if (earlier_pending(other, id)) begin
+      fail($sformatf("chroma job %0d granted before earlier job %0d of the other loop", id,
+                     exp_job[other].front()));
+    end
   endtask
 
   task automatic take_job_beat(logic header, logic [63:0] data);
@@ -536,7 +555,7 @@ module coef_rx_tb
       tb_rec_t    rec;
 
       h  = tb_header_t'(data);
-      id = {h.y, h.x};
+      id = int'({h.y, h.x});
       if (cur_left != 0) begin
         fail($sformatf("header of TB %0d inside TB %0d", id, cur_id));
       end
@@ -661,9 +680,13 @@ module coef_rx_tb
   // Chroma loop models and header stream checkers
   // ==========================================================================
 
+  // With shared_core set, one prediction core serves both planes and takes
+  // their TBs one at a time in the merged stream order; its timer is
+  // pred_wait[0]. Otherwise each plane has a core of its own.
   bit pred_got_residual[3];
   int pred_wait[3];
   int luma_ptr;
+  int chroma_ptr;
 
   function automatic bit luma_ready_for(int id);
     while (luma_ptr < luma_ids.size() && luma_done_at.exists(luma_ids[luma_ptr])
@@ -675,7 +698,7 @@ module coef_rx_tb
 
   task automatic take_header(int plane, tb_header_t h);
     int id;
-    id = {h.y, h.x};
+    id = int'({h.y, h.x});
     if (exp_hdr[plane].size() == 0) begin
       fail($sformatf("unexpected header on plane %0d", plane));
       return;
@@ -689,14 +712,19 @@ module coef_rx_tb
 
   task automatic run_pred(int plane);
     int      id;
+    int      core;
     tb_rec_t rec;
     bit      ready;
 
     if (pred_list[plane].size() == 0) begin
       return;
     end
-    id  = pred_list[plane].front();
-    rec = tbs[id];
+    id   = pred_list[plane].front();
+    rec  = tbs[id];
+    core = shared_core ? 0 : plane;
+    if (shared_core && id != chroma_ids[chroma_ptr]) begin
+      return;
+    end
 
     if (rec.needs_residual && !pred_got_residual[plane]) begin
       if (residual_q.size() != 0 && residual_q[0].open_jobs == 0
@@ -710,13 +738,14 @@ module coef_rx_tb
 
     ready = (!rec.needs_residual || pred_got_residual[plane]) && (!rec.cclm || luma_ready_for(id));
     if (ready) begin
-      if (pred_wait[plane] == 0) begin
+      if (pred_wait[core] == 0) begin
         void'(pred_list[plane].pop());
         pred_got_residual[plane] = 1'b0;
-        pred_wait[plane] = int'(rnd(pred_delay_max + 1));
+        pred_wait[core] = int'(rnd(pred_delay_max + 1));
+        chroma_ptr++;
         progress = 1'b1;
       end else begin
-        pred_wait[plane]--;
+        pred_wait[core]--;
       end
     end
   endtask
@@ -734,8 +763,12 @@ module coef_rx_tb
         take_header(2, cr_hdr);
         progress = 1'b1;
       end
-      run_pred(1);
-      run_pred(2);
+      if (!shared_core) begin
+        run_pred(1);
+        run_pred(2);
+      end else if (chroma_ptr < chroma_ids.size()) begin
+        run_pred(tbs[chroma_ids[chroma_ptr]].loop);
+      end
       cb_hdr_ready <= chance(hdr_ready_pct) && (pred_list[1].size() < pred_slots);
       cr_hdr_ready <= chance(hdr_ready_pct) && (pred_list[2].size() < pred_slots);
     end
@@ -784,7 +817,7 @@ module coef_rx_tb
       pop_loop = -1;
       id       = -1;
       if (loaded && job_header) begin
-        id       = {job_data[31:20], job_data[19:8]};
+        id       = int'({job_data[31:20], job_data[19:8]});
         pop_loop = (id < tbs.size()) ? tbs[id].loop : -1;
       end
 
@@ -862,6 +895,7 @@ module coef_rx_tb
     cur_left    = 0;
     cur_beat    = 0;
     luma_ptr    = 0;
+    chroma_ptr  = 0;
     last_index  = -1;
     last_seen   = last_header;
     group_next.delete();
@@ -935,7 +969,7 @@ module coef_rx_tb
   // until the cycle after release
   task automatic check_reset();
     @(negedge clk);
-    rst_n <= 1'b0;
+    rst_n = 1'b0;
     for (int i = 0; i < 8; i++) begin
       #1;
       if (coef_ready !== 1'b0) begin
@@ -943,7 +977,7 @@ module coef_rx_tb
       end
       @(negedge clk);
     end
-    rst_n <= 1'b1;
+    rst_n = 1'b1;
     #1;
     if (coef_ready !== 1'b0) begin
       fail("coef_ready high before the first edge after reset release");
@@ -972,6 +1006,7 @@ module coef_rx_tb
     pred_delay_max   = int'(rnd(20));
     residual_slots   = 1 + int'(rnd(3));
     pred_slots       = 1 + int'(rnd(2));
+    shared_core      = chance(75);
   endtask
 
   task automatic idle_knobs();
@@ -984,6 +1019,7 @@ module coef_rx_tb
     pred_delay_max   = 0;
     residual_slots   = 1000;
     pred_slots       = 1000;
+    shared_core      = 1'b1;
   endtask
 
   // ==========================================================================
@@ -1016,7 +1052,7 @@ module coef_rx_tb
     if (coef_ready !== 1'b0) begin
       fail("coef_ready high in reset");
     end
-    rst_n <= 1'b1;
+    rst_n = 1'b1;
     @(posedge clk);
 
     // idle consumer: every beat takes exactly two cycles from link to job stream
@@ -1038,8 +1074,8 @@ module coef_rx_tb
       clear_stream();
       gen_random_stream(tb_count);
       random_knobs();
-      $display("round %0d: gap %0d%%, job ready %0d%%, header ready %0d%%, slots %0d, pred slots %0d",
-               r, link_gap_pct, job_ready_pct, hdr_ready_pct, residual_slots, pred_slots);
+      $display("round %0d: gap %0d%%, job ready %0d%%, header ready %0d%%, slots %0d, pred slots %0d, shared core %0d",
+               r, link_gap_pct, job_ready_pct, hdr_ready_pct, residual_slots, pred_slots, shared_core);
       run_phase($sformatf("round %0d", r), -1);
     end
 
