@@ -108,6 +108,43 @@ runs the row passes of its first two components as their coefficients
 arrive, and holds their 32 residuals, so that only the third row pass follows
 the unit's last coefficient.
 
+The chroma loops predict the Cb TB of a transform unit before its Cr TB on
+their shared core, and their residual buffers hold only a few beats. The Cr
+residual of a joint Cb-Cr or ACT transform unit is therefore offered on
+``cr_res`` only after the last beat of its Cb residual has left on
+``cb_res``, and the unit's Cb residual never waits for ``cr_res``.
+
+A joint TB passes the column pass once, and its row pass runs twice from the
+same slots or staging fill. The first run sends the Cb residual and the second
+the Cr residual, each after the joint rule for its own plane. The Cb residual
+leaves first in every mode, also in mode 3, where the coded TB is the Cr TB.
+The slots are released after the second run, so a joint 64x64 TB takes two
+row-pass times, 2,048 cycles.
+
+In an ACT transform unit the last row pass of each row group sends G on
+``luma_res`` and B on ``cb_res`` together, since the luma partition takes its
+residuals independently of the chroma loops. R is parked and streamed on
+``cr_res`` after the last B beat, one beat per cycle. The table below gives
+where R is parked.
+
+======================  ==========================================  ==================
+ACT TB                  R is parked in                              Capacity
+======================  ==========================================  ==================
+larger than 8x8         the slot of the last coded component,       one TB per slot
+                        over the rows that its row pass has read
+8x8 or smaller          a half of the ``act_inv`` buffer            two TBs
+no component coded      no storage, since R is zero                 any number
+======================  ==========================================  ==================
+
+R is written one word of four residuals per beat in raster order, which never
+reaches a word that the row pass has still to read. The slot or buffer half
+is released when the R stream has read it, so the fourth slot stays free for
+the next unit's column passes. A 32x32 R stream takes 256 cycles and overlaps
+the next unit's column passes. A unit whose storage is still held by an
+earlier R waits before its first residual beat, so that the B residual of a
+unit, once started, never waits for ``cr_res``. The R residual of a 4x4 ACT
+transform unit leaves 4 cycles after its last B beat.
+
 Transform arbitration
 ---------------------
 

@@ -2,17 +2,20 @@
 // act_inv.sv : inverse YCgCo-R of ACT residuals
 // ============================================================================
 
-module act_inv (
+module act_inv
+  import itx_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
 
   // residual beats of the passes of one CU
-  input  logic             hold_y,
-  input  logic             middle,
-  input  logic             final_pass,
+  input  logic [1:0]       role,
+  input  logic             small_tb,
+  input  logic             beat,
   input  logic             last,
   input  logic [3:0][15:0] residual,
+  output logic             room,
 
   // the CU
   input  logic [1:0]       final_comp,
@@ -20,6 +23,7 @@ module act_inv (
   input  logic             joint_sign,
   input  logic             zero_y,
   input  logic             green_sent,
+  input  logic             park,
 
   // G, and B with R, one cycle after their beat
   output logic             out_green,
@@ -29,14 +33,29 @@ module act_inv (
   output logic [3:0][15:0] out_b,
   output logic [3:0][15:0] out_r,
 
+  // parked R of small CUs
+  output logic             park_half,
+  input  logic             stream_read,
+  input  logic             stream_half,
+  input  logic [3:0]       stream_index,
+  output logic [3:0][15:0] stream_data,
+  input  logic             stream_release,
+  input  logic             release_half,
+
   output logic             busy
 );
 
   // The conversion (Versatile Video Coding standard, clause 8.7.4.6) is
   // t = Y - (Cg >> 1), G = Cg + t, B = t - (Co >> 1), R = B + Co, with every
-  // input clipped to 12 bits first (BitDepth 10). Y waits in a FIFO for the
-  // later passes. When Cb and Cr are both coded, the Cb pass sends G and
+  // input clipped to 12 bits first (BitDepth 10). Y waits in the buffer for
+  // the later passes. When Cb and Cr are both coded, the Cb pass sends G and
   // puts t in place of Y, and the Cr pass then only needs t.
+  //
+  // Every pass of a group writes and reads the entry of its beat, so a value
+  // is replaced where it was read. A large CU takes all 32 entries. A small
+  // CU takes one half of 16, and its final pass leaves R there until the R
+  // stream has read it, so two small CUs can be parked at once. The R stream
+  // shares the read port, and a beat that reads waits while it reads.
 
   function automatic logic [11:0] clip12(logic [16:0] value);
     if (value[16:11] == '0 || value[16:11] == '1) begin
@@ -45,18 +64,99 @@ module act_inv (
     return value[16] ? 12'h800 : 12'h7ff;
   endfunction
 
+  // The operands are formed from the head's role, and only the registers
+  // that take them wait for the beat.
+  logic is_hold;
+  logic is_middle;
+  logic is_final;
+  logic middle;
+  logic final_pass;
+
+  assign is_hold    = (role == ROLE_HOLD);
+  assign is_middle  = (role == ROLE_MIDDLE);
+  assign is_final   = (role == ROLE_FINAL);
+  assign middle     = beat && is_middle;
+  assign final_pass = beat && is_final;
+
+  // ------------------------------------------------------------------ halves
+  logic       claimed;
+  logic       claim_half;
+  logic [1:0] parked;
+  logic       needs;
+  logic       free_half;
+  logic       half_now;
+
+  assign needs     = is_hold || is_middle || (is_final && small_tb);
+  assign free_half = parked[0];
+  assign half_now  = claimed ? claim_half : free_half;
+  assign room      = !needs || claimed || (small_tb ? !(&parked) : (parked == 2'b00));
+  assign park_half = half_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      claimed    <= 1'b0;
+      claim_half <= 1'b0;
+      parked     <= 2'b00;
+    end else begin
+      if (beat && needs && !claimed) begin
+        claimed    <= 1'b1;
+        claim_half <= free_half;
+      end
+      if (final_pass && last) begin
+        claimed <= 1'b0;
+      end
+      for (int h = 0; h < 2; h++) begin
+        if (final_pass && last && park && half_now == 1'(h)) begin
+          parked[h] <= 1'b1;
+        end else if (stream_release && release_half == 1'(h)) begin
+          parked[h] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------ beat index
+  // The index restarts with every pass, which always changes the role, and
+  // after every last beat. A one-hot copy of the next index selects the
+  // entry without a decoder, since a pass never runs past its half.
+  logic [1:0]  previous_role;
+  logic        restart;
+  logic [4:0]  count;
+  logic [4:0]  beat_index;
+  logic [4:0]  entry_index;
+  logic [31:0] next_select;
+  logic [31:0] beat_select;
+  logic [31:0] stream_select;
+  logic [31:0] read_select;
+
+  assign restart     = (role != previous_role);
+  assign beat_index  = restart ? 5'd0 : count;
+  assign entry_index = small_tb ? {half_now, beat_index[3:0]} : beat_index;
+  assign beat_select = restart ? ((small_tb && half_now) ? 32'h0001_0000 : 32'h0000_0001) : next_select;
+  assign read_select = stream_read ? stream_select : beat_select;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      stream_select[i] = ({stream_half, stream_index} == 5'(i));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      previous_role <= ROLE_PLAIN;
+      count         <= 5'd0;
+      next_select   <= 32'd1;
+    end else if (beat) begin
+      previous_role <= last ? ROLE_PLAIN : role;
+      count         <= beat_index + 5'd1;
+      next_select   <= {beat_select[30:0], beat_select[31]};
+    end
+  end
+
   // ------------------------------------------------------------------ held values
   logic [31:0][3:0][12:0] held;
-  logic [5:0]             write_pointer;
-  logic [5:0]             read_pointer;
-  logic [31:0]            read_select;
   logic [3:0][12:0]       head;
-  logic                   push_y;
-  logic                   push_t;
-  logic                   pop;
-  logic [3:0][12:0]       push_value;
 
-  // A one-hot copy of the read pointer selects the head without a decoder.
   always_comb begin
     head = '0;
     for (int i = 0; i < 32; i++) begin
@@ -77,9 +177,8 @@ module act_inv (
   logic [3:0][11:0] co_next;
   logic             uses_held;
 
-  assign uses_held = (middle && !zero_y)
-                  || (final_pass && final_comp != 2'd0 && (green_sent || !zero_y));
-  assign pop       = uses_held;
+  assign uses_held = (is_middle && !zero_y)
+                  || (is_final && final_comp != 2'd0 && (green_sent || !zero_y));
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
@@ -93,7 +192,9 @@ module act_inv (
       y_next[i]  = uses_held ? head[i] : 13'd0;
       cg_next[i] = 12'd0;
       co_next[i] = 12'd0;
-      if (middle) begin
+      if (is_hold) begin
+        y_next[i] = {own[i][11], own[i]};
+      end else if (is_middle) begin
         cg_next[i] = own[i];
       end else if (final_comp == 2'd0) begin
         y_next[i] = {own[i][11], own[i]};
@@ -116,8 +217,11 @@ module act_inv (
   // ------------------------------------------------------------------ operand register
   logic             stage_green;
   logic             stage_blue_red;
+  logic             stage_write;
+  logic             stage_hold;
   logic             stage_keep;
   logic             stage_last;
+  logic [4:0]       stage_index;
   logic [3:0][12:0] stage_y;
   logic [3:0][11:0] stage_cg;
   logic [3:0][11:0] stage_co;
@@ -126,20 +230,23 @@ module act_inv (
     if (!rst_n) begin
       stage_green    <= 1'b0;
       stage_blue_red <= 1'b0;
-      stage_keep     <= 1'b0;
+      stage_write    <= 1'b0;
     end else begin
       stage_green    <= middle || (final_pass && !green_sent);
       stage_blue_red <= final_pass;
-      stage_keep     <= middle;
+      stage_write    <= beat && (is_hold || is_middle || (is_final && park));
     end
   end
 
   always_ff @(posedge clk) begin
-    if (middle || final_pass) begin
-      stage_last <= last;
-      stage_y    <= y_next;
-      stage_cg   <= cg_next;
-      stage_co   <= co_next;
+    if (beat) begin
+      stage_hold  <= is_hold;
+      stage_keep  <= is_middle;
+      stage_last  <= last;
+      stage_index <= entry_index;
+      stage_y     <= y_next;
+      stage_cg    <= cg_next;
+      stage_co    <= co_next;
     end
   end
 
@@ -170,13 +277,21 @@ module act_inv (
   assign out_blue_red = stage_blue_red;
   assign out_last     = stage_last;
 
-  // ------------------------------------------------------------------ FIFO
-  assign push_y = hold_y;
-  assign push_t = stage_keep;
+  // ------------------------------------------------------------------ buffer write
+  // Y, t and a parked R are written one cycle after their beat, which is
+  // early enough, because the next pass of a group reads an entry at least
+  // four beats after it was written.
+  logic [3:0][12:0] write_value;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      push_value[i] = push_t ? t_value[i][12:0] : {own[i][11], own[i]};
+      if (stage_hold) begin
+        write_value[i] = stage_y[i];
+      end else if (stage_keep) begin
+        write_value[i] = t_value[i][12:0];
+      end else begin
+        write_value[i] = out_r[i][12:0];
+      end
     end
   end
 
@@ -187,39 +302,46 @@ module act_inv (
 
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (((push_y || push_t) && write_pointer[4:0] == 5'(i)) | ~rst_n),
+      .enable      ((stage_write && stage_index == 5'(i)) | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= push_value;
+      entry <= write_value;
     end
 
     assign held[i] = entry;
   end
 
+  // ------------------------------------------------------------------ R stream read
+  logic [3:0][12:0] stream_q;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_pointer <= 6'd0;
-      read_pointer  <= 6'd0;
-      read_select   <= 32'd1;
-    end else begin
-      write_pointer <= write_pointer + 6'(push_y || push_t);
-      read_pointer  <= read_pointer + 6'(pop);
-      if (pop) begin
-        read_select <= {read_select[30:0], read_select[31]};
-      end
+    if (stream_read) begin
+      stream_q <= head;
     end
   end
 
-  assign busy = stage_green || stage_blue_red || (write_pointer != read_pointer);
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      stream_data[i] = {{3{stream_q[i][12]}}, stream_q[i]};
+    end
+  end
+
+  assign busy = stage_green || stage_blue_red || stage_write || claimed || (parked != 2'b00);
 
   // ------------------------------------------------------------------ checks
-  one_push : assert property (@(posedge clk) disable iff (!rst_n)
-    !(push_y && push_t));
+  storage_free : assert property (@(posedge clk) disable iff (!rst_n)
+    (beat && needs) |-> room);
 
-  held_bounded : assert property (@(posedge clk) disable iff (!rst_n)
-    push_y |-> (6'(write_pointer - read_pointer) < 6'd32));
+  read_parked_only : assert property (@(posedge clk) disable iff (!rst_n)
+    stream_read |-> parked[stream_half]);
+
+  one_read : assert property (@(posedge clk) disable iff (!rst_n)
+    stream_read |-> !(beat && uses_held));
+
+  park_small_only : assert property (@(posedge clk) disable iff (!rst_n)
+    (final_pass && park) |-> small_tb);
 
 endmodule

@@ -34,13 +34,24 @@ module itx
 );
 
   // ------------------------------------------------------------------ clock
-  // A job beat wakes the unit from the ungated side.
+  // A job beat wakes the unit from the ungated side. The gate takes the busy
+  // flags through a register on the ungated clock, which keeps the wide OR
+  // off the gate's enable and runs the unit one cycle longer than needed.
   logic unit_clk;
   logic unit_busy;
+  logic busy_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= 1'b0;
+    end else begin
+      busy_q <= unit_busy;
+    end
+  end
 
   clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (unit_busy | job_valid | ~rst_n),
+    .enable      (busy_q | job_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
@@ -151,35 +162,56 @@ module itx
 
   logic        slots_busy;
   logic        read_valid;
+  logic        read_grant;
   logic [1:0]  read_slot;
   logic [7:0]  read_addr;
   logic [63:0] read_data;
   logic        tpose_busy;
+  logic        park_write_valid;
+  logic [1:0]  park_write_slot;
+  logic [7:0]  park_write_addr;
+  logic [63:0] park_write_data;
+  logic        park_read_valid;
+  logic        park_read_grant;
+  logic [1:0]  park_read_slot;
+  logic [7:0]  park_read_addr;
+  logic [63:0] park_read_data;
+  logic [3:0]  park_release;
 
   itx_slots u_slots (
     .clk          (unit_clk),
     .rst_n        (rst_n),
     .take         (slot_take),
     .written      (slot_written),
-    .release_slot (slot_release),
+    .release_slot (slot_release | park_release),
     .free         (slot_free),
     .ready        (slot_ready),
     .busy         (slots_busy)
   );
 
   itx_tpose u_tpose (
-    .clk         (unit_clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .write_valid (slot_write_valid),
-    .write_slot  (slot_write_slot),
-    .write_addr  (slot_write_addr),
-    .write_data  (slot_write_data),
-    .read_valid  (read_valid),
-    .read_slot   (read_slot),
-    .read_addr   (read_addr),
-    .read_data   (read_data),
-    .busy        (tpose_busy)
+    .clk              (unit_clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .write_valid      (slot_write_valid),
+    .write_slot       (slot_write_slot),
+    .write_addr       (slot_write_addr),
+    .write_data       (slot_write_data),
+    .read_valid       (read_valid),
+    .read_grant       (read_grant),
+    .read_slot        (read_slot),
+    .read_addr        (read_addr),
+    .read_data        (read_data),
+    .park_write_valid (park_write_valid),
+    .park_write_slot  (park_write_slot),
+    .park_write_addr  (park_write_addr),
+    .park_write_data  (park_write_data),
+    .park_read_valid  (park_read_valid),
+    .park_read_grant  (park_read_grant),
+    .park_read_slot   (park_read_slot),
+    .park_read_addr   (park_read_addr),
+    .park_read_data   (park_read_data),
+    .busy             (tpose_busy)
   );
 
   logic            desc_pop_one;
@@ -219,6 +251,7 @@ module itx
     .slot_ready     (slot_ready),
     .slot_release   (slot_release),
     .read_valid     (read_valid),
+    .read_grant     (read_grant),
     .read_slot      (read_slot),
     .read_addr      (read_addr),
     .read_data      (read_data),
@@ -361,6 +394,7 @@ module itx
   logic             head_valid;
   logic [3:0][15:0] head_data;
   logic [1:0]       head_role;
+  logic             head_small;
   logic             head_last;
   logic             head_pop;
   logic             reorder_busy;
@@ -375,6 +409,7 @@ module itx
     .head_valid        (head_valid),
     .head_data         (head_data),
     .head_role         (head_role),
+    .head_small        (head_small),
     .head_last         (head_last),
     .pop               (head_pop),
     .low_read_pointer  (low_read_pointer),
@@ -403,78 +438,107 @@ module itx
     .busy      (job_busy)
   );
 
-  logic             act_hold;
-  logic             act_middle;
-  logic             act_final;
-  logic             act_last;
-  logic [3:0][15:0] act_data;
+  logic             act_beat;
+  logic             act_park;
+  logic             act_room;
   logic             act_out_green;
   logic             act_out_blue_red;
   logic             act_out_last;
   logic [3:0][15:0] act_out_g;
   logic [3:0][15:0] act_out_b;
   logic [3:0][15:0] act_out_r;
+  logic             act_park_half;
+  logic             act_stream_read;
+  logic             act_stream_half;
+  logic [3:0]       act_stream_index;
+  logic [3:0][15:0] act_stream_data;
+  logic             act_stream_release;
+  logic             act_release_half;
   logic             act_busy;
   logic             out_busy;
 
   act_inv u_act_inv (
-    .clk          (unit_clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .hold_y       (act_hold),
-    .middle       (act_middle),
-    .final_pass   (act_final),
-    .last         (act_last),
-    .residual     (act_data),
-    .final_comp   (job_out.comp),
-    .joint_mode   (job_out.joint_mode),
-    .joint_sign   (job_out.joint_sign),
-    .zero_y       (job_out.zero_y),
-    .green_sent   (job_out.green_sent),
-    .out_green    (act_out_green),
-    .out_blue_red (act_out_blue_red),
-    .out_last     (act_out_last),
-    .out_g        (act_out_g),
-    .out_b        (act_out_b),
-    .out_r        (act_out_r),
-    .busy         (act_busy)
+    .clk            (unit_clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .role           (head_role),
+    .small_tb       (head_small),
+    .beat           (act_beat),
+    .last           (head_last),
+    .residual       (head_data),
+    .room           (act_room),
+    .final_comp     (job_out.comp),
+    .joint_mode     (job_out.joint_mode),
+    .joint_sign     (job_out.joint_sign),
+    .zero_y         (job_out.zero_y),
+    .green_sent     (job_out.green_sent),
+    .park           (act_park),
+    .out_green      (act_out_green),
+    .out_blue_red   (act_out_blue_red),
+    .out_last       (act_out_last),
+    .out_g          (act_out_g),
+    .out_b          (act_out_b),
+    .out_r          (act_out_r),
+    .park_half      (act_park_half),
+    .stream_read    (act_stream_read),
+    .stream_half    (act_stream_half),
+    .stream_index   (act_stream_index),
+    .stream_data    (act_stream_data),
+    .stream_release (act_stream_release),
+    .release_half   (act_release_half),
+    .busy           (act_busy)
   );
 
   itx_out u_out (
-    .clk              (unit_clk),
-    .rst_n            (rst_n),
-    .head_valid       (head_valid),
-    .head_data        (head_data),
-    .head_role        (head_role),
-    .head_last        (head_last),
-    .head_pop         (head_pop),
-    .job_valid        (job_valid_out),
-    .job              (job_out),
-    .job_pop          (job_pop),
-    .act_hold         (act_hold),
-    .act_middle       (act_middle),
-    .act_final        (act_final),
-    .act_last         (act_last),
-    .act_data         (act_data),
-    .act_out_green    (act_out_green),
-    .act_out_blue_red (act_out_blue_red),
-    .act_out_last     (act_out_last),
-    .act_out_g        (act_out_g),
-    .act_out_b        (act_out_b),
-    .act_out_r        (act_out_r),
-    .luma_valid       (luma_res_valid),
-    .luma_ready       (luma_res_ready),
-    .luma_data        (luma_res_data),
-    .luma_last        (luma_res_last),
-    .cb_valid         (cb_res_valid),
-    .cb_ready         (cb_res_ready),
-    .cb_data          (cb_res_data),
-    .cb_last          (cb_res_last),
-    .cr_valid         (cr_res_valid),
-    .cr_ready         (cr_res_ready),
-    .cr_data          (cr_res_data),
-    .cr_last          (cr_res_last),
-    .busy             (out_busy)
+    .clk                (unit_clk),
+    .rst_n              (rst_n),
+    .head_valid         (head_valid),
+    .head_data          (head_data),
+    .head_role          (head_role),
+    .head_last          (head_last),
+    .head_pop           (head_pop),
+    .job_valid          (job_valid_out),
+    .job                (job_out),
+    .job_pop            (job_pop),
+    .act_beat           (act_beat),
+    .act_park           (act_park),
+    .act_room           (act_room),
+    .act_out_green      (act_out_green),
+    .act_out_blue_red   (act_out_blue_red),
+    .act_out_last       (act_out_last),
+    .act_out_g          (act_out_g),
+    .act_out_b          (act_out_b),
+    .act_out_r          (act_out_r),
+    .act_park_half      (act_park_half),
+    .act_stream_read    (act_stream_read),
+    .act_stream_half    (act_stream_half),
+    .act_stream_index   (act_stream_index),
+    .act_stream_data    (act_stream_data),
+    .act_stream_release (act_stream_release),
+    .act_release_half   (act_release_half),
+    .slot_write_valid   (park_write_valid),
+    .slot_write_slot    (park_write_slot),
+    .slot_write_addr    (park_write_addr),
+    .slot_write_data    (park_write_data),
+    .slot_read_valid    (park_read_valid),
+    .slot_read_grant    (park_read_grant),
+    .slot_read_slot     (park_read_slot),
+    .slot_read_addr     (park_read_addr),
+    .slot_read_data     (park_read_data),
+    .slot_release       (park_release),
+    .luma_valid         (luma_res_valid),
+    .luma_ready         (luma_res_ready),
+    .luma_data          (luma_res_data),
+    .luma_last          (luma_res_last),
+    .cb_valid           (cb_res_valid),
+    .cb_ready           (cb_res_ready),
+    .cb_data            (cb_res_data),
+    .cb_last            (cb_res_last),
+    .cr_valid           (cr_res_valid),
+    .cr_ready           (cr_res_ready),
+    .cr_data            (cr_res_data),
+    .cr_last            (cr_res_last),
+    .busy               (out_busy)
   );
 
   // ------------------------------------------------------------------ activity

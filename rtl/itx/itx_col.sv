@@ -79,11 +79,18 @@ module itx_col
   logic       beat_last;
   logic       column_last;
 
-  assign hdr_small   = (hdr_log2w <= 3'd1) && (hdr_log2h <= 3'd1);
-  assign beats_m1    = (hdr_log2h >= 3'd3) ? 3'd7 : 3'((1 << hdr_log2h) - 1);
-  assign columns_m1  = (hdr_log2w >= 3'd3) ? 5'd31 : 5'((4 << hdr_log2w) - 1);
-  assign beat_last   = (in_beat == beats_m1);
-  assign column_last = (in_column == columns_m1);
+  // A joint TB outside ACT runs its row pass once per chroma plane, so a
+  // large one takes its staging fills twice.
+  logic hdr_two_runs;
+
+  assign hdr_small    = (hdr_log2w <= 3'd1) && (hdr_log2h <= 3'd1);
+  assign hdr_two_runs = !hdr_act
+                     && (((hdr_comp == 2'd1) && (hdr_joint_mode == 2'd1 || hdr_joint_mode == 2'd2))
+                      || ((hdr_comp == 2'd2) && (hdr_joint_mode == 2'd3)));
+  assign beats_m1     = (hdr_log2h >= 3'd3) ? 3'd7 : 3'((1 << hdr_log2h) - 1);
+  assign columns_m1   = (hdr_log2w >= 3'd3) ? 5'd31 : 5'((4 << hdr_log2w) - 1);
+  assign beat_last    = (in_beat == beats_m1);
+  assign column_last  = (in_column == columns_m1);
 
   // ------------------------------------------------------------------ allocation
   // A small TB takes the next staging fill, and its first column waits until
@@ -153,6 +160,7 @@ module itx_col
       desc.act        = incoming.act;
       desc.joint_mode = incoming.joint_mode;
       desc.joint_sign = incoming.joint_sign;
+      desc.two_runs   = 1'b0;
       desc.slot0      = 2'd0;
       desc.slot1      = 2'd0;
     end else begin
@@ -164,6 +172,7 @@ module itx_col
       desc.act        = hdr_act;
       desc.joint_mode = hdr_joint_mode;
       desc.joint_sign = hdr_joint_sign;
+      desc.two_runs   = hdr_two_runs;
       desc.slot0      = pick0;
       desc.slot1      = pick1;
     end
@@ -200,7 +209,7 @@ module itx_col
         if (hdr_small) begin
           fill_next <= fill_next + 8'd1;
         end else begin
-          fill_next <= fill_next + (8'd1 << hdr_log2h);
+          fill_next <= fill_next + (8'd1 << (hdr_log2h + 3'(hdr_two_runs)));
         end
       end
 

@@ -18,6 +18,7 @@ module itx_load
   input  logic [3:0]       slot_ready,
   output logic [3:0]       slot_release,
   output logic             read_valid,
+  input  logic             read_grant,
   output logic [1:0]       read_slot,
   output logic [7:0]       read_addr,
   input  logic [63:0]      read_data,
@@ -41,8 +42,11 @@ module itx_load
   // A TB is worked in groups of four rows, one staging fill each. The TBs of
   // an ACT CU are worked group by group in turn, Y, Cb, Cr. The last coded
   // one (the final pass) completes the conversion, and the earlier ones are
-  // held in the inverse ACT FIFO. Which pass is final depends on the coded
+  // held in the inverse ACT buffer. Which pass is final depends on the coded
   // flags of the later TBs, so a step waits until their descriptors are in.
+  // A joint TB outside ACT is worked twice, once per chroma plane, and keeps
+  // its slots or its staging fill until the second run. The slot of the
+  // final pass of a large ACT CU is kept for its R residual.
 
   itx_desc_t d0;
   itx_desc_t d1;
@@ -51,6 +55,7 @@ module itx_load
 
   logic [3:0] group;
   logic [1:0] comp;
+  logic       run;
   logic [7:0] fill;
   logic       reading;
 
@@ -80,7 +85,10 @@ module itx_load
   logic       is_final;
   logic       staged;
   logic       needs_read;
+  logic       first_run;
+  logic       keep;
   logic [1:0] step_slot;
+  itx_desc_t  final_tb;
   logic       resources_ok;
   logic       step;
   logic       closes_job;
@@ -123,24 +131,48 @@ module itx_load
     end
   end
 
+  assign first_run    = d0.two_runs && !run;
+  assign keep         = first_run && d0.small_tb;
   assign needs_read   = takes_part && staged && !d0.small_tb;
   assign resources_ok = !takes_part
                      || (item_space && (!needs_read || (fill_ok && slot_ready[step_slot])));
   assign step         = !reading && decided && resources_ok;
-  assign closes_job   = d0.act ? (comp == 2'd2 && last_group) : last_group;
+  assign closes_job   = d0.act ? (comp == 2'd2 && last_group) : (last_group && !first_run);
 
   // ------------------------------------------------------------------ work item
+  // An ACT job opens only when all three descriptors are in, so the final
+  // pass's TB is known.
+  assign final_tb = d2.coded ? d2 : (d1.coded ? d1 : d0);
+
   always_comb begin
-    item.staged         = staged;
-    item.parity         = fill[0];
-    item.eight_rows     = d0.small_tb && (d0.log2h_m2 == 3'd1);
-    item.log2w_m2       = d0.log2w_m2;
-    item.last_group     = last_group;
-    item.job.comp       = (d0.act && !is_final) ? 2'd2 : (d0.act ? comp : d0.comp);
-    item.job.joint_mode = d0.act ? d2.joint_mode : d0.joint_mode;
-    item.job.joint_sign = d0.act ? d2.joint_sign : d0.joint_sign;
-    item.job.zero_y     = !d0.coded;
-    item.job.green_sent = d1.coded && (comp != 2'd0) && !(is_final && comp == 2'd1);
+    item.staged           = staged;
+    item.parity           = fill[0];
+    item.eight_rows       = d0.small_tb && (d0.log2h_m2 == 3'd1);
+    item.log2w_m2         = d0.log2w_m2;
+    item.last_group       = last_group;
+    item.keep             = keep;
+    item.job.zero_y       = !d0.coded;
+    item.job.green_sent   = d1.coded && (comp != 2'd0) && !(is_final && comp == 2'd1);
+    item.job.small_tb     = d0.small_tb;
+    item.job.staged       = final_tb.coded;
+    item.job.slot         = final_tb.slot0;
+    item.job.log2w_m2     = d0.log2w_m2;
+    item.job.log2h_m2     = d0.log2h_m2;
+    item.job.cb_before_cr = first_run;
+    item.job.after_cb     = d0.two_runs && run;
+    if (d0.act) begin
+      item.job.comp       = is_final ? comp : 2'd2;
+      item.job.joint_mode = d2.joint_mode;
+      item.job.joint_sign = d2.joint_sign;
+    end else if (d0.two_runs) begin
+      item.job.comp       = run ? 2'd2 : 2'd1;
+      item.job.joint_mode = d0.joint_mode;
+      item.job.joint_sign = d0.joint_sign;
+    end else begin
+      item.job.comp       = d0.comp;
+      item.job.joint_mode = 2'd0;
+      item.job.joint_sign = 1'b0;
+    end
     if (!d0.act) begin
       item.role      = ROLE_PLAIN;
       item.opens_job = (group == 4'd0);
@@ -167,16 +199,20 @@ module itx_load
   logic [3:0] pending_release;
   logic       pending_one;
   logic       pending_three;
+  logic       read_moves;
   logic       read_done;
   logic [3:0] release_now;
 
-  assign read_done   = reading && (read_column == read_columns_m1);
-  assign release_now = (last_group || group[2:0] == 3'd7) ? (4'b0001 << step_slot) : 4'b0000;
+  assign read_moves  = reading && read_grant;
+  assign read_done   = read_moves && (read_column == read_columns_m1);
+  assign release_now = ((last_group || group[2:0] == 3'd7) && !first_run && !(d0.act && is_final))
+                     ? (4'b0001 << step_slot) : 4'b0000;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group         <= 4'd0;
       comp          <= 2'd0;
+      run           <= 1'b0;
       fill          <= 8'd0;
       reading       <= 1'b0;
       read_column   <= 5'd0;
@@ -184,13 +220,16 @@ module itx_load
       pending_three <= 1'b0;
     end else begin
       if (step) begin
-        if (takes_part && staged) begin
+        if (takes_part && staged && !keep) begin
           fill <= fill + 8'd1;
         end
 
         if (!d0.act || comp == 2'd2) begin
           comp  <= 2'd0;
           group <= last_group ? 4'd0 : group + 4'd1;
+          if (last_group) begin
+            run <= first_run;
+          end
         end else begin
           comp <= comp + 2'd1;
         end
@@ -203,7 +242,7 @@ module itx_load
         end
       end
 
-      if (reading) begin
+      if (read_moves) begin
         read_column <= read_column + 5'd1;
         if (read_done) begin
           reading <= 1'b0;
@@ -231,7 +270,7 @@ module itx_load
   assign read_slot  = read_slot_q;
   assign read_addr  = {read_group, read_column};
 
-  // Read data returns three cycles after the request.
+  // Read data returns three cycles after a granted request.
   logic [2:0]      return_valid;
   logic [2:0]      return_last;
   logic [2:0]      return_parity;
@@ -241,7 +280,7 @@ module itx_load
     if (!rst_n) begin
       return_valid <= 3'b000;
     end else begin
-      return_valid <= {return_valid[1:0], reading};
+      return_valid <= {return_valid[1:0], read_moves};
     end
   end
 

@@ -18,6 +18,7 @@ module itx_reorder
   output logic             head_valid,
   output logic [3:0][15:0] head_data,
   output logic [1:0]       head_role,
+  output logic             head_small,
   output logic             head_last,
   input  logic             pop,
   output logic [4:0]       low_read_pointer,
@@ -35,6 +36,7 @@ module itx_reorder
   logic [1:0][15:0][3:0][15:0] beat_data;
   logic [1:0][15:0][1:0]       half_valid;
   logic [1:0][15:0][1:0]       beat_role;
+  logic [1:0][15:0]            beat_small;
   logic [1:0][15:0]            beat_last;
   logic [1:0][15:0]            beat_switch;
 
@@ -98,6 +100,7 @@ module itx_reorder
       for (int i = 0; i < 16; i++) begin
         if (write_valid && write_beat[s] == 4'(i) && write_half[s] != 2'b00) begin
           beat_role[s][i]   <= write_tag.role;
+          beat_small[s][i]  <= write_tag.small_tb;
           beat_last[s][i]   <= write_last[s];
           beat_switch[s][i] <= write_switch[s];
         end
@@ -113,6 +116,7 @@ module itx_reorder
   logic [1:0]            side_valid;
   logic [1:0][3:0][15:0] side_data;
   logic [1:0][1:0]       side_role;
+  logic [1:0]            side_small;
   logic [1:0]            side_last;
   logic [1:0]            side_switch;
   logic                  head_switch;
@@ -159,12 +163,14 @@ module itx_reorder
       side_valid[s]  = 1'b0;
       side_data[s]   = '0;
       side_role[s]   = '0;
+      side_small[s]  = 1'b0;
       side_last[s]   = 1'b0;
       side_switch[s] = 1'b0;
       for (int i = 0; i < 16; i++) begin
         side_valid[s]  = side_valid[s] | (read_select[s][i] & (&half_valid[s][i]));
         side_data[s]   = side_data[s] | ({64{read_select[s][i]}} & beat_data[s][i]);
         side_role[s]   = side_role[s] | ({2{read_select[s][i]}} & beat_role[s][i]);
+        side_small[s]  = side_small[s] | (read_select[s][i] & beat_small[s][i]);
         side_last[s]   = side_last[s] | (read_select[s][i] & beat_last[s][i]);
         side_switch[s] = side_switch[s] | (read_select[s][i] & beat_switch[s][i]);
       end
@@ -174,6 +180,7 @@ module itx_reorder
   assign head_valid  = side_valid[read_high];
   assign head_data   = side_data[read_high];
   assign head_role   = side_role[read_high];
+  assign head_small  = side_small[read_high];
   assign head_last   = side_last[read_high];
   assign head_switch = side_switch[read_high];
 

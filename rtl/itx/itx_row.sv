@@ -131,9 +131,9 @@ module itx_row
     end
   end
 
-  assign fills_done_next      = fills_done + 8'(item_done && current.staged);
+  assign fills_done_next      = fills_done + 8'(item_done && current.staged && !current.keep);
   assign item_pop             = take_item;
-  assign stage_release        = item_done && current.staged;
+  assign stage_release        = item_done && current.staged && !current.keep;
   assign stage_release_parity = current.parity;
 
   assign job_push = issue && opens_now;
@@ -178,6 +178,7 @@ module itx_row
   assign pass_coef         = coef_q;
   assign pass_correction   = correction_q;
   assign pass_tag.role      = current.role;
+  assign pass_tag.small_tb  = current.job.small_tb;
   assign pass_tag.base_low  = row_start ? low_alloc_pointer[3:0] : base_low;
   assign pass_tag.base_high = row_start ? high_alloc_pointer[3:0] : base_high;
   assign pass_tag.pair      = pair;

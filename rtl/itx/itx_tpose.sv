@@ -15,15 +15,30 @@ module itx_tpose (
 
   // loader reads, data three cycles after the request
   input  logic        read_valid,
+  output logic        read_grant,
   input  logic [1:0]  read_slot,
   input  logic [7:0]  read_addr,
   output logic [63:0] read_data,
+
+  // R residuals of ACT CUs, written into and read from their own slots
+  input  logic        park_write_valid,
+  input  logic [1:0]  park_write_slot,
+  input  logic [7:0]  park_write_addr,
+  input  logic [63:0] park_write_data,
+  input  logic        park_read_valid,
+  output logic        park_read_grant,
+  input  logic [1:0]  park_read_slot,
+  input  logic [7:0]  park_read_addr,
+  output logic [63:0] park_read_data,
 
   output logic        busy
 );
 
   // ------------------------------------------------------------------ request registers
   // Requests are registered next to the macros, which sit at the die edge.
+  // An R write goes into the slot that the loader may still be reading for
+  // later rows of the same CU, and that the R stream may start to read, so
+  // it takes the slot first and the read is repeated in the next cycle.
   logic        write_q;
   logic [1:0]  write_slot_q;
   logic [7:0]  write_addr_q;
@@ -31,23 +46,42 @@ module itx_tpose (
   logic        read_q;
   logic [1:0]  read_slot_q;
   logic [7:0]  read_addr_q;
+  logic        park_write_q;
+  logic [1:0]  park_write_slot_q;
+  logic [7:0]  park_write_addr_q;
+  logic [63:0] park_write_data_q;
+  logic        park_read_q;
+  logic [1:0]  park_read_slot_q;
+  logic [7:0]  park_read_addr_q;
+
+  assign read_grant      = !(park_write_valid && park_write_slot == read_slot);
+  assign park_read_grant = !(park_write_valid && park_write_slot == park_read_slot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_q <= 1'b0;
-      read_q  <= 1'b0;
+      write_q      <= 1'b0;
+      read_q       <= 1'b0;
+      park_write_q <= 1'b0;
+      park_read_q  <= 1'b0;
     end else begin
-      write_q <= write_valid;
-      read_q  <= read_valid;
+      write_q      <= write_valid;
+      read_q       <= read_valid && read_grant;
+      park_write_q <= park_write_valid;
+      park_read_q  <= park_read_valid && park_read_grant;
     end
   end
 
   always_ff @(posedge clk) begin
-    write_slot_q <= write_slot;
-    write_addr_q <= write_addr;
-    write_data_q <= write_data;
-    read_slot_q  <= read_slot;
-    read_addr_q  <= read_addr;
+    write_slot_q      <= write_slot;
+    write_addr_q      <= write_addr;
+    write_data_q      <= write_data;
+    read_slot_q       <= read_slot;
+    read_addr_q       <= read_addr;
+    park_write_slot_q <= park_write_slot;
+    park_write_addr_q <= park_write_addr;
+    park_write_data_q <= park_write_data;
+    park_read_slot_q  <= park_read_slot;
+    park_read_addr_q  <= park_read_addr;
   end
 
   // ------------------------------------------------------------------ macros
@@ -56,21 +90,39 @@ module itx_tpose (
   for (genvar s = 0; s < 4; s++) begin : g_slot
     logic       slot_write;
     logic       slot_read;
+    logic       slot_park_write;
+    logic       slot_park_read;
     logic [7:0] slot_addr;
 
-    assign slot_write = write_q && (write_slot_q == 2'(s));
-    assign slot_read  = read_q && (read_slot_q == 2'(s));
-    assign slot_addr  = slot_write ? write_addr_q : read_addr_q;
+    assign slot_write      = write_q && (write_slot_q == 2'(s));
+    assign slot_read       = read_q && (read_slot_q == 2'(s));
+    assign slot_park_write = park_write_q && (park_write_slot_q == 2'(s));
+    assign slot_park_read  = park_read_q && (park_read_slot_q == 2'(s));
+
+    always_comb begin
+      if (slot_write) begin
+        slot_addr = write_addr_q;
+      end else if (slot_park_write) begin
+        slot_addr = park_write_addr_q;
+      end else if (slot_park_read) begin
+        slot_addr = park_read_addr_q;
+      end else begin
+        slot_addr = read_addr_q;
+      end
+    end
 
     sram_256x64 u_sram (
       .clk     (clk),
       .scan_en (scan_en),
-      .enable  (slot_write | slot_read),
-      .write   (slot_write),
+      .enable  (slot_write | slot_read | slot_park_write | slot_park_read),
+      .write   (slot_write | slot_park_write),
       .addr    (slot_addr),
-      .wdata   (write_data_q),
+      .wdata   (slot_park_write ? park_write_data_q : write_data_q),
       .rdata   (slot_rdata[s])
     );
+
+    one_access : assert property (@(posedge clk) disable iff (!rst_n)
+      $onehot0({slot_write, slot_read, slot_park_write, slot_park_read}));
   end
 
   // ------------------------------------------------------------------ read data
@@ -93,10 +145,24 @@ module itx_tpose (
     end
   end
 
-  assign busy = write_q || read_q || read_pending;
+  logic       park_pending;
+  logic [1:0] park_pending_slot;
 
-  // ------------------------------------------------------------------ checks
-  one_port_per_slot : assert property (@(posedge clk) disable iff (!rst_n)
-    (write_q && read_q) |-> (write_slot_q != read_slot_q));
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      park_pending <= 1'b0;
+    end else begin
+      park_pending <= park_read_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    park_pending_slot <= park_read_slot_q;
+    if (park_pending) begin
+      park_read_data <= slot_rdata[park_pending_slot];
+    end
+  end
+
+  assign busy = write_q || read_q || read_pending || park_write_q || park_read_q || park_pending;
 
 endmodule

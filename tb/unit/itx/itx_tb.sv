@@ -209,6 +209,19 @@ module itx_tb;
   logic [64:0] expect_cr [$];
   bit          corrupt = 0;
 
+  // Chroma TBs are numbered in the order the chroma loops take them, Cb
+  // before Cr of the same transform unit. A Cr TB of a joint TU or an ACT CU
+  // may only be offered once its Cb TB has left.
+  int cb_tbs_expected = 0;
+  int cb_tbs_done     = 0;
+  int cr_after [$];
+  int chroma_tbs      = 0;
+  int cb_beat_tb [$];
+  int cr_beat_tb [$];
+  int tb_plane [int];
+  int tb_beats [int];
+  int tb_moved [int];
+
   function automatic logic [63:0] make_header(int comp, int log2w, int log2h, bit coded, bit act,
                                                int joint_mode, bit joint_sign);
     tb_header_t header = '0;
@@ -260,7 +273,12 @@ module itx_tb;
     end
   endfunction
 
-  function automatic void expect_block(int plane, int_q values);
+  function automatic void expect_block(int plane, int_q values, int after = 0);
+    if (plane != 0) begin
+      tb_plane[chroma_tbs] = plane;
+      tb_beats[chroma_tbs] = values.size() / 4;
+      tb_moved[chroma_tbs] = 0;
+    end
     for (int i = 0; i < values.size(); i += 4) begin
       logic [63:0] word;
       for (int j = 0; j < 4; j++) begin
@@ -270,10 +288,25 @@ module itx_tb;
         word[0] = !word[0];
       end
       case (plane)
-        0:       expect_luma.push_back({(i + 4 == values.size()), word});
-        1:       expect_cb.push_back({(i + 4 == values.size()), word});
-        default: expect_cr.push_back({(i + 4 == values.size()), word});
+        0: begin
+          expect_luma.push_back({(i + 4 == values.size()), word});
+        end
+        1: begin
+          expect_cb.push_back({(i + 4 == values.size()), word});
+          cb_beat_tb.push_back(chroma_tbs);
+        end
+        default: begin
+          expect_cr.push_back({(i + 4 == values.size()), word});
+          cr_beat_tb.push_back(chroma_tbs);
+          cr_after.push_back(after);
+        end
       endcase
+    end
+    if (plane == 1) begin
+      cb_tbs_expected++;
+    end
+    if (plane != 0) begin
+      chroma_tbs++;
     end
   endfunction
 
@@ -291,13 +324,13 @@ module itx_tb;
         other.push_back((joint_mode == 1) ? joint_half(joint_sign, res[i]) : joint_whole(joint_sign, res[i]));
       end
       expect_block(1, res);
-      expect_block(2, other);
+      expect_block(2, other, cb_tbs_expected);
     end else if (comp == 2 && joint_mode == 3) begin
       foreach (res[i]) begin
         other.push_back(joint_half(joint_sign, res[i]));
       end
       expect_block(1, other);
-      expect_block(2, res);
+      expect_block(2, res, cb_tbs_expected);
     end else begin
       expect_block(comp, res);
     end
@@ -344,7 +377,7 @@ module itx_tb;
     end
     expect_block(0, green);
     expect_block(1, blue);
-    expect_block(2, red);
+    expect_block(2, red, cb_tbs_expected);
   endfunction
 
   // random mix of plain, joint and ACT blocks of every size
@@ -414,13 +447,15 @@ module itx_tb;
   end
 
   int last_out_cycle = 0;
+  int last_port_cycle [3] = '{0, 0, 0};
   int block_ends [$];
 
-  task automatic check_port(string name, logic valid, logic ready, logic [63:0] data, logic last,
-                            ref logic [64:0] expected [$]);
+  task automatic check_port(string name, int plane, logic valid, logic ready, logic [63:0] data,
+                            logic last, ref logic [64:0] expected [$]);
     if (valid && ready) begin
       checks++;
       last_out_cycle = cycle;
+      last_port_cycle[plane] = cycle;
       if (last && name != "cr") begin
         block_ends.push_back(cycle);
       end
@@ -443,19 +478,95 @@ module itx_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------ chroma loop model
+  // In the chroma order flow each chroma loop takes the beats of the TB that
+  // the shared prediction core works on, and at most a few beats ahead into
+  // its own residual buffer. The core works on the chroma TBs in their order.
+  bit chroma_order     = 0;
+  int chroma_lookahead = 4;
+  int chroma_current   = 0;
+  int early [3]        = '{0, 0, 0};
+
+  function automatic void chroma_moved(int plane, int tb);
+    tb_moved[tb]++;
+    if (tb != chroma_current) begin
+      early[plane]++;
+    end
+    while (tb_beats.exists(chroma_current) && tb_moved[chroma_current] == tb_beats[chroma_current]) begin
+      tb_beats.delete(chroma_current);
+      tb_moved.delete(chroma_current);
+      tb_plane.delete(chroma_current);
+      chroma_current++;
+      if (tb_plane.exists(chroma_current)) begin
+        early[tb_plane[chroma_current]] -= tb_moved[chroma_current];
+      end
+    end
+  endfunction
+
+  function automatic bit chroma_takes(int plane);
+    int next_tb;
+    if (plane == 1) begin
+      if (cb_beat_tb.size() == 0) begin
+        return 1'b1;
+      end
+      next_tb = cb_beat_tb[0];
+    end else begin
+      if (cr_beat_tb.size() == 0) begin
+        return 1'b1;
+      end
+      next_tb = cr_beat_tb[0];
+    end
+    return !chroma_order || next_tb == chroma_current || early[plane] < chroma_lookahead;
+  endfunction
+
+  function automatic void forget_expectations();
+    beats.delete();
+    expect_luma.delete();
+    expect_cb.delete();
+    expect_cr.delete();
+    cr_after.delete();
+    cb_beat_tb.delete();
+    cr_beat_tb.delete();
+    tb_plane.delete();
+    tb_beats.delete();
+    tb_moved.delete();
+    cb_tbs_expected = 0;
+    cb_tbs_done     = 0;
+    chroma_tbs      = 0;
+    chroma_current  = 0;
+    early           = '{0, 0, 0};
+  endfunction
+
   always @(posedge clk) begin
     if (!rst_n && (job_ready || luma_valid || cb_valid || cr_valid)) begin
       failures++;
       $display("FAIL ready or valid high in reset at cycle %0d", cycle);
     end
     if (rst_n) begin
-      check_port("luma", luma_valid, luma_ready, luma_data, luma_last, expect_luma);
-      check_port("cb", cb_valid, cb_ready, cb_data, cb_last, expect_cb);
-      check_port("cr", cr_valid, cr_ready, cr_data, cr_last, expect_cr);
+      if (cr_valid && cr_after.size() != 0 && cr_after[0] > cb_tbs_done) begin
+        failures++;
+        if (failures < 20) begin
+          $display("FAIL cr at cycle %0d: Cr residual offered before its Cb TB %0d has left",
+                   cycle, cr_after[0] - 1);
+        end
+      end
+      check_port("luma", 0, luma_valid, luma_ready, luma_data, luma_last, expect_luma);
+      check_port("cb", 1, cb_valid, cb_ready, cb_data, cb_last, expect_cb);
+      check_port("cr", 2, cr_valid, cr_ready, cr_data, cr_last, expect_cr);
+      if (cb_valid && cb_ready && cb_beat_tb.size() != 0) begin
+        chroma_moved(1, cb_beat_tb.pop_front());
+        if (cb_last) begin
+          cb_tbs_done++;
+        end
+      end
+      if (cr_valid && cr_ready && cr_beat_tb.size() != 0) begin
+        chroma_moved(2, cr_beat_tb.pop_front());
+        void'(cr_after.pop_front());
+      end
     end
     luma_ready <= ($urandom_range(99) < ready_percent[0]);
-    cb_ready   <= ($urandom_range(99) < ready_percent[1]);
-    cr_ready   <= ($urandom_range(99) < ready_percent[2]);
+    cb_ready   <= ($urandom_range(99) < ready_percent[1]) && chroma_takes(1);
+    cr_ready   <= ($urandom_range(99) < ready_percent[2]) && chroma_takes(2);
   end
 
   // ==========================================================================
@@ -473,10 +584,7 @@ module itx_tb;
       failures++;
       $display("FAIL %s: timeout with %0d beats to send, %0d/%0d/%0d residual beats outstanding",
                phase, beats.size(), expect_luma.size(), expect_cb.size(), expect_cr.size());
-      beats.delete();
-      expect_luma.delete();
-      expect_cb.delete();
-      expect_cr.delete();
+      forget_expectations();
     end
     repeat (4) @(posedge clk);
     $display("phase %s done at cycle %0d, %0d checks, %0d failures", phase, cycle, checks, failures);
@@ -490,30 +598,49 @@ module itx_tb;
   endtask
 
   // Cycles from the last coefficient beat accepted to the last residual beat
-  // moved, with the unit idle and every output ready.
-  task automatic measure(string name, int bound, output int from_last, output int from_first);
-    accepted_beats = 0;
+  // moved, with the unit idle and every output ready. The luma and Cb
+  // residuals have one bound and a Cr residual that follows them another.
+  task automatic measure(string name, int bound, int cr_bound);
+    int from_last;
+    int from_first;
+    int cr_from_last;
+    accepted_beats  = 0;
+    last_port_cycle = '{0, 0, 0};
     drain(name);
-    from_last  = last_out_cycle - last_coef_cycle;
+    from_last  = ((last_port_cycle[0] > last_port_cycle[1]) ? last_port_cycle[0] : last_port_cycle[1])
+               - last_coef_cycle;
     from_first = last_out_cycle - first_beat_cycle;
-    $display("latency %s: %0d cycles after the last coefficient, %0d after the first beat",
+    if (last_port_cycle[0] == 0 && last_port_cycle[1] == 0) begin
+      from_last = last_port_cycle[2] - last_coef_cycle;
+    end
+    $display("latency %s: %0d cycles after the last coefficient, %0d from the first beat to the last residual",
              name, from_last, from_first);
     if (from_last > bound) begin
       failures++;
       $display("FAIL %s: latency %0d above %0d", name, from_last, bound);
     end
+    if (last_port_cycle[2] != 0 && (last_port_cycle[0] != 0 || last_port_cycle[1] != 0)) begin
+      cr_from_last = last_port_cycle[2] - last_coef_cycle;
+      $display("latency %s: Cr residual %0d cycles after the last coefficient", name, cr_from_last);
+      if (cr_from_last > cr_bound) begin
+        failures++;
+        $display("FAIL %s: Cr latency %0d above %0d", name, cr_from_last, cr_bound);
+      end
+    end
   endtask
 
   initial begin
-    int from_last;
-    int from_first;
     int start;
     int seed;
+    int act_limit;
 
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
     corrupt = $test$plusargs("corrupt");
+    if (!$value$plusargs("act_limit=%d", act_limit)) begin
+      act_limit = 6500;
+    end
 
     build_matrix();
     for (int k = 1; k < matrix_size; k++) begin
@@ -542,17 +669,19 @@ module itx_tb;
     // ---------------------------------------------------------------- latency
     set_flow(100, 100, 100, 100);
     add_plain(0, 0, 0, 0);
-    measure("4x4 luma", 13, from_last, from_first);
+    measure("4x4 luma", 13, 17);
     add_plain(1, 0, 0, 0);
-    measure("4x4 Cb", 13, from_last, from_first);
+    measure("4x4 Cb", 13, 17);
     add_plain(1, 0, 0, 0, 2, 1);
-    measure("4x4 joint", 13, from_last, from_first);
+    measure("4x4 joint", 13, 17);
+    add_plain(2, 0, 0, 0, 3, 0);
+    measure("4x4 joint, mode 3", 13, 17);
     add_act(0, 0, 3'b111, 0, 0, 0);
-    measure("4x4 ACT, all coded", 13, from_last, from_first);
+    measure("4x4 ACT, all coded", 13, 17);
     add_act(0, 0, 3'b011, 0, 0, 0);
-    measure("4x4 ACT, Cr uncoded", 13, from_last, from_first);
+    measure("4x4 ACT, Cr uncoded", 13, 17);
     add_act(0, 0, 3'b001, 0, 0, 0);
-    measure("4x4 ACT, Y only", 13, from_last, from_first);
+    measure("4x4 ACT, Y only", 13, 17);
 
     // ---------------------------------------------------------------- every size
     for (int log2w = 0; log2w < size_codes; log2w++) begin
@@ -613,6 +742,19 @@ module itx_tb;
     set_flow(100, 100, 100, 10);
     add_mix(stalled_blocks);
     drain("cr stalled");
+    set_flow(100, 100, 70, 70);
+    chroma_order = 1;
+    add_mix(mixed_blocks);
+    drain("chroma order");
+    for (int mode = 1; mode <= joint_modes; mode++) begin
+      add_plain((mode == 3) ? 2 : 1, 4, 4, 0, mode, 1);
+      add_act(3, 3, (mode == 3) ? 3'b101 : 3'b011, mode, 0, 0);
+      add_act(1, 1, 3'b111, 0, 0, 0);
+      add_act(1, 1, 3'b111, 0, 0, 0);
+      add_act(0, 0, 3'b100, 3, 1, 0);
+    end
+    drain("chroma order, large");
+    chroma_order = 0;
 
     // ---------------------------------------------------------------- reset in traffic
     set_flow(80, 70, 70, 70);
@@ -620,10 +762,7 @@ module itx_tb;
     repeat (300) @(posedge clk);
     rst_n = 1'b0;
     repeat (8) @(posedge clk);
-    beats.delete();
-    expect_luma.delete();
-    expect_cb.delete();
-    expect_cr.delete();
+    forget_expectations();
     rst_n = 1'b1;
     repeat (2) @(posedge clk);
     add_mix(stalled_blocks);
@@ -646,6 +785,15 @@ module itx_tb;
     end
     drain("4 x ACT 32");
     $display("throughput four 32x32 ACT CUs: %0d cycles", last_out_cycle - start);
+    if (last_out_cycle - start > act_limit) begin
+      failures++;
+      $display("FAIL four 32x32 ACT CUs: %0d cycles above %0d", last_out_cycle - start, act_limit);
+    end
+
+    start = cycle;
+    add_plain(1, 4, 4, 0, 2, 0);
+    drain("joint 64x64");
+    $display("throughput joint 64x64 TU: %0d cycles", last_out_cycle - start);
 
     start = cycle;
     for (int i = 0; i < small_blocks; i++) begin
