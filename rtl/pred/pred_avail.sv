@@ -105,8 +105,6 @@ module pred_avail
   logic [31:0] stage_below_bands;
   logic [31:0] stage_own_bands;
   logic        stage_unit_last;
-  logic [6:0]  stage_unit_room;
-  logic        stage_wider_than_room;
 
   assign in_ready   = ~stage_valid | stage_take;
 
@@ -126,8 +124,6 @@ module pred_avail
       stage_below_bands  <= '0;
       stage_own_bands    <= '0;
       stage_unit_last    <= 1'b0;
-      stage_unit_room       <= '0;
-      stage_wider_than_room <= 1'b0;
     end else if (in_ready) begin
       stage_valid        <= in_valid;
       stage_header       <= in_header;
@@ -143,8 +139,6 @@ module pred_avail
       stage_below_bands  <= below_bands;
       stage_own_bands    <= own_bands;
       stage_unit_last    <= (right_start == unit_right) && (below_start == unit_bottom);
-      stage_unit_room       <= 7'd64 - {1'b0, x[5:0]} - width[6:0];
-      stage_wider_than_room <= ({1'b0, width} > (8'd64 - {2'b00, x[5:0]} - width));
     end
   end
 
@@ -214,29 +208,6 @@ module pred_avail
     end
   end
 
-  // A cross-component TB on the top row of a lower unit of a 128 CTU reads
-  // the bottom luma row of the unit above, and of the unit above right when
-  // its available above right reaches there. Those units must have ended
-  // first. The room left in the unit is compared with the room before the
-  // clamp, which gives the same answer one clamp earlier.
-  logic lower_unit_top;
-  logic reaches_right;
-  logic [1:0] luma_wait;
-
-  assign lower_unit_top = ctu_128 & (stage_y_in_ctu == 7'd64);
-  assign reaches_right  = stage_wider_than_room & (right_room > $signed({8'd0, stage_unit_room}))
-                        & (stage_header.y != '0);
-
-  always_comb begin
-    if (!lower_unit_top) begin
-      luma_wait = 2'd0;
-    end else if (reaches_right) begin
-      luma_wait = 2'd2;
-    end else begin
-      luma_wait = 2'd1;
-    end
-  end
-
   // descriptor
   always_comb begin
     out_desc                = '0;
@@ -250,7 +221,6 @@ module pred_avail
                             | (stage_header.mode == MODE_LM_T);
     out_desc.unit_last      = stage_unit_last;
     out_desc.ctu_top        = (stage_y_in_ctu == '0) & (stage_header.y != '0);
-    out_desc.luma_wait      = luma_wait;
   end
 
   assign out_valid  = stage_valid;

@@ -18,7 +18,6 @@ package pred_pkg;
     logic        is_cclm;
     logic        unit_last;        // holds the bottom-right sample of its 64x64 unit
     logic        ctu_top;          // top row of a CTU below the first CTU row
-    logic [1:0]  luma_wait;        // unit ends a cross-component TB waits for
   } tb_desc_t;
 
   // --------------------------------------------------------------- job in flight

@@ -5,8 +5,16 @@
 // A TB with a residual goes to the core only when its first residual beat is
 // waiting, because the transform delivers residuals in its own grant order
 // and the core predicts one TB after another. A cross-component TB is
-// announced once every earlier TB of its plane is with the core, and jobs of
-// such TBs follow the order of their announcements.
+// announced once every earlier TB of its plane is with the core.
+//
+// Cross-component TBs are announced in the merged chroma stream order (Cb k,
+// Cr k, Cb k+1), because the luma partition answers in request order and a
+// later TB's luma can wait behind an earlier TB's residual in the transform.
+// For the same reason such a TB enters the core only after every earlier TB
+// of the other plane: it holds the core until its luma arrives, and that luma
+// can wait behind their residuals. Its job therefore reaches the core in the
+// order of the announcements. The heads of the two planes are compared by
+// the count of TBs each has handed to the core.
 
 module pred_sched
   import ilkley_pkg::*;
@@ -84,22 +92,40 @@ module pred_sched
   logic       announce_candidate [2];
   logic       announce_pick;
   logic       announce_load;
-  logic       announce_last;
-  logic       order_plane [2];
-  logic [1:0] order_count;
 
-  // Luma of earlier units is needed only where the line memory must hold a
-  // bottom row of this CTU. No other TB waits for the other plane.
+  // stream order of the two heads
+  logic signed [7:0] cb_lead;
+  logic              passed [2];
+  logic              turn   [2];
+  logic              behind [2];
+
+  for (genvar p = 0; p < 2; p++) begin : g_passed
+    assign passed[p] = head_valid[p] & (~head_desc[p].is_cclm | head_announced[p]);
+  end
+
+  assign turn[0] = (cb_lead <= 8'sd0) | ((cb_lead == 8'sd1) & passed[1]);
+  assign turn[1] = (cb_lead >= 8'sd1) | ((cb_lead == 8'sd0) & passed[0]);
+
+  // every earlier TB of the other plane handed
+  assign behind[0] = (cb_lead <= 8'sd0);
+  assign behind[1] = (cb_lead >= 8'sd1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cb_lead <= '0;
+    end else begin
+      cb_lead <= cb_lead + 8'(handoff[0]) - 8'(handoff[1]);
+    end
+  end
+
+  // A TB of a later unit is announced once every earlier unit has ended, so
+  // that the bottom luma rows of those units are requested ahead of its luma.
+  // The luma partition returns in request order, and the TB may read one of
+  // those rows from the line memory.
   logic luma_ready [2];
 
   for (genvar p = 0; p < 2; p++) begin : g_luma
-    always_comb begin
-      case (head_desc[p].luma_wait)
-        2'd1:    luma_ready[p] = (units_ahead[p] <= 6'd1);
-        2'd2:    luma_ready[p] = (units_ahead[p] == 6'd0);
-        default: luma_ready[p] = 1'b1;
-      endcase
-    end
+    assign luma_ready[p] = (units_ahead[p] == 6'd0);
   end
 
   for (genvar p = 0; p < 2; p++) begin : g_candidate
@@ -107,16 +133,11 @@ module pred_sched
                                  & head_desc[p].is_cclm
                                  & ~head_announced[p]
                                  & (~head_desc[p].has_residual | (residual_waiting[p] & ~in_flight[p]))
-                                 & luma_ready[p];
+                                 & luma_ready[p]
+                                 & turn[p];
   end
 
-  always_comb begin
-    if (announce_candidate[0] && announce_candidate[1]) begin
-      announce_pick = ~announce_last;
-    end else begin
-      announce_pick = announce_candidate[1];
-    end
-  end
+  assign announce_pick = announce_candidate[1];
 
   assign announce_load = ~ann_valid & (announce_candidate[0] | announce_candidate[1]);
   assign announce[0]   = announce_load & ~announce_pick;
@@ -130,7 +151,6 @@ module pred_sched
       ann_avail_left     <= 1'b0;
       ann_num_top_right  <= '0;
       ann_num_left_below <= '0;
-      announce_last      <= 1'b1;
     end else if (announce_load) begin
       ann_valid          <= 1'b1;
       ann_hdr            <= head_desc[announce_pick].header;
@@ -138,7 +158,6 @@ module pred_sched
       ann_avail_left     <= head_desc[announce_pick].avail_left;
       ann_num_top_right  <= {1'b0, head_desc[announce_pick].num_top_right};
       ann_num_left_below <= {1'b0, head_desc[announce_pick].num_left_below};
-      announce_last      <= announce_pick;
     end else if (ann_ready) begin
       ann_valid <= 1'b0;
     end
@@ -163,7 +182,7 @@ module pred_sched
   for (genvar p = 0; p < 2; p++) begin : g_eligible
     assign eligible[p] = head_ready[p]
                        & (~head_desc[p].has_residual | residual_waiting[p])
-                       & (~head_desc[p].is_cclm | ((order_count != 2'd0) & (order_plane[0] == 1'(p))))
+                       & (~head_desc[p].is_cclm | (head_announced[p] & behind[p]))
                        & (end_room | ~head_desc[p].unit_last);
     assign still_eligible[p] = eligible[p] & ~handoff[p];
   end
@@ -206,39 +225,6 @@ module pred_sched
       if (still_eligible[0] | still_eligible[1]) begin
         pick_last <= pick;
       end
-    end
-  end
-
-  // announcement order
-  logic order_pop;
-
-  assign order_pop = job_move & picked.is_cclm;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      order_plane[0] <= 1'b0;
-      order_plane[1] <= 1'b0;
-      order_count    <= '0;
-    end else begin
-      case ({announce_load, order_pop})
-        2'b10: begin
-          order_plane[order_count[0]] <= announce_pick;
-        end
-        2'b01: begin
-          order_plane[0] <= order_plane[1];
-        end
-        2'b11: begin
-          if (order_count == 2'd1) begin
-            order_plane[0] <= announce_pick;
-          end else begin
-            order_plane[0] <= order_plane[1];
-            order_plane[1] <= announce_pick;
-          end
-        end
-        default: begin
-        end
-      endcase
-      order_count <= order_count + {1'b0, announce_load} - {1'b0, order_pop};
     end
   end
 
@@ -306,7 +292,7 @@ module pred_sched
   end
 
   // The unit pulse must fall before the clock stops.
-  assign busy = ann_valid | (order_count != 2'd0) | unit_end_valid | (rows_pending != 3'd0) | unit_done
+  assign busy = ann_valid | unit_end_valid | (rows_pending != 3'd0) | unit_done
               | (output_units[0] != 6'd0) | (output_units[1] != 6'd0)
               | (completed_units[0] != completed_units[1]);
 
@@ -315,7 +301,8 @@ module pred_sched
     if (rst_n) begin
       assert (!(tb_done[0] && tb_done[1]));
       assert (!(end_push && (end_count == 3'd4)));
-      assert (!(announce_load && order_pop && (order_count == 2'd0)));
+      assert (!(announce_candidate[0] && announce_candidate[1]));
+      assert ((cb_lead < 8'sd64) && (cb_lead > -8'sd64));
     end
   end
 

@@ -61,34 +61,13 @@ module seq_luma
   // ==========================================================================
   logic unit_clk;
   logic busy;
-  logic order_clear;
 
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (busy | ann_valid | unit_end_valid | luma_rec_valid | order_clear | ~rst_n),
+    .enable      (busy | ann_valid | unit_end_valid | luma_rec_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (unit_clk)
   );
-
-  // --------------------------------------------------------------- picture change
-  // Ahead of the unit gate, so that a new picture size is seen while idle.
-  logic [12:0] last_width;
-  logic [12:0] last_height;
-  logic        last_ctu_128;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      last_width   <= '0;
-      last_height  <= '0;
-      last_ctu_128 <= 1'b0;
-      order_clear  <= 1'b0;
-    end else begin
-      last_width   <= pic_width;
-      last_height  <= pic_height;
-      last_ctu_128 <= ctu_128;
-      order_clear  <= (pic_width != last_width) || (pic_height != last_height) || (ctu_128 != last_ctu_128);
-    end
-  end
 
   // ==========================================================================
   // Announcements
@@ -102,7 +81,6 @@ module seq_luma
     logic [7:0]  height;
     logic [7:0]  top_right_used;
     logic [7:0]  left_below_used;
-    logic [11:0] right_end;
 
     log2_width      = ann_hdr.log2w_m2 + 3'd2;
     log2_height     = ann_hdr.log2h_m2 + 3'd2;
@@ -129,10 +107,7 @@ module seq_luma
       end
     endcase
 
-    right_end                   = ann_hdr.x + 12'(announce_in.count_top) - 12'd1;
     announce_in.top_from_memory = (announce_in.count_top != '0) && (ann_hdr.y[5:0] == '0);
-    announce_in.key_unit        = unit_key(ann_hdr.x[11:6], ann_hdr.y[11:6], ctu_128);
-    announce_in.key_needed      = unit_key(right_end[11:6], ann_hdr.y[11:6] - 6'd1, ctu_128);
   end
 
   logic      announce_valid;
@@ -190,8 +165,6 @@ module seq_luma
     .rst_n          (rst_n),
     .pic_width      (pic_width),
     .pic_height     (pic_height),
-    .ctu_128        (ctu_128),
-    .order_clear    (order_clear),
     .announce_valid (announce_valid),
     .announce_ready (announce_ready),
     .announce       (announce),
@@ -285,7 +258,6 @@ module seq_luma
   logic        colocated_valid;
   logic        colocated_ready;
   logic        row_done;
-  logic [11:0] row_key;
   logic        route_busy;
   logic        row_write_valid;
   logic        row_write_ready;
@@ -315,7 +287,6 @@ module seq_luma
     .row_write_word      (row_write_word),
     .row_write_data      (row_write_data),
     .row_done            (row_done),
-    .row_key             (row_key),
     .busy                (route_busy)
   );
 
@@ -389,7 +360,6 @@ module seq_luma
   seq_luma_gather u_gather (
     .clk             (unit_clk),
     .rst_n           (rst_n),
-    .order_clear     (order_clear),
     .gather_valid    (gather_valid),
     .gather_ready    (gather_ready),
     .gather          (gather),
@@ -397,7 +367,6 @@ module seq_luma
     .top_received    (top_received),
     .left_received   (left_received),
     .row_done        (row_written),
-    .row_key         (row_key),
     .read_valid      (lm_rd_valid),
     .read_ready      (lm_rd_ready),
     .read_word       (lm_rd_word),

@@ -7,7 +7,6 @@ module seq_luma_gather
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        order_clear,
   // neighbour set to collect
   input  logic        gather_valid,
   output logic        gather_ready,
@@ -18,7 +17,6 @@ module seq_luma_gather
   input  logic        left_received,
   // unit bottom rows written to the line memory
   input  logic        row_done,
-  input  logic [11:0] row_key,
   // line memory reads of an above row
   output logic        read_valid,
   input  logic        read_ready,
@@ -35,27 +33,22 @@ module seq_luma_gather
 );
 
   // --------------------------------------------------------------- rows written
-  logic        written;
-  logic [11:0] written_key;
-  logic        memory_ready;
+  // The above row is read once every bottom row requested ahead of the TB is
+  // in the line memory.
+  logic [5:0] rows_written;
+  logic [5:0] rows_owed;
+  logic       memory_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      written <= 1'b0;
+      rows_written <= '0;
     end else if (row_done) begin
-      written <= 1'b1;
-    end else if (order_clear) begin
-      written <= 1'b0;
+      rows_written <= rows_written + 6'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_done) begin
-      written_key <= row_key;
-    end
-  end
-
-  assign memory_ready = written && written_key >= gather.key_needed && written_key < gather.key_unit;
+  assign rows_owed    = gather.rows_before - rows_written;
+  assign memory_ready = (rows_owed == '0) | rows_owed[5];
 
   // --------------------------------------------------------------- collection state
   logic       top_have;

@@ -1,5 +1,5 @@
 // ============================================================================
-// seq_luma_pkg.sv : luma request types and unit order key
+// seq_luma_pkg.sv : luma request and neighbour set types
 // ============================================================================
 
 package seq_luma_pkg;
@@ -13,8 +13,6 @@ package seq_luma_pkg;
     logic [7:0]  count_top;        // numSampT
     logic [7:0]  count_left;       // numSampL
     logic        top_from_memory;  // the above row lies in the unit above
-    logic [11:0] key_needed;       // last unit whose bottom row the above row reads
-    logic [11:0] key_unit;         // unit of the TB
   } announce_t;
 
   // --------------------------------------------------------------- returned data
@@ -28,7 +26,6 @@ package seq_luma_pkg;
     logic [9:0]  last_beat;
     logic [1:0]  serial;           // announcement, for neighbour rows and columns
     logic [8:0]  word;             // first line memory word of a bottom row
-    logic [11:0] key;              // unit of a bottom row
   } route_t;
 
   // --------------------------------------------------------------- neighbour set
@@ -39,19 +36,7 @@ package seq_luma_pkg;
     logic        left_requested;
     logic [11:0] x;
     logic [7:0]  count_top;
-    logic [11:0] key_needed;
-    logic [11:0] key_unit;
+    logic [5:0]  rows_before;      // bottom rows requested ahead of the TB
   } gather_t;
-
-  // --------------------------------------------------------------- unit order
-  // Position of a 64x64 unit in decoding order: CTUs in raster order, and the
-  // four units of a 128x128 CTU in z-order.
-  function automatic logic [11:0] unit_key(input logic [5:0] unit_column, input logic [5:0] unit_row,
-                                           input logic ctu_128);
-    if (ctu_128) begin
-      return {unit_row[5:1], unit_column[5:1], unit_row[0], unit_column[0]};
-    end
-    return {unit_row, unit_column};
-  endfunction
 
 endpackage

@@ -9,8 +9,6 @@ module seq_luma_request
   input  logic        rst_n,
   input  logic [12:0] pic_width,
   input  logic [12:0] pic_height,
-  input  logic        ctu_128,
-  input  logic        order_clear,      // picture size or CTU size changed
   // announced TBs
   input  logic        announce_valid,
   output logic        announce_ready,
@@ -34,13 +32,14 @@ module seq_luma_request
 );
 
   // --------------------------------------------------------------- bottom rows
+  // The chroma loops announce a TB only after every earlier unit has ended,
+  // so the bottom rows of those units are requested ahead of the TB's luma.
   logic        row_fire;
   logic [11:0] row_y;
   logic [12:0] row_space;
   logic [7:0]  row_width;
-  logic [11:0] end_key;
+  logic [5:0]  rows_requested;
 
-  assign end_key   = unit_key(unit_x[11:6], unit_y[11:6], ctu_128);
   assign row_y     = ({1'b0, unit_y} + 13'd63 < pic_height) ? unit_y + 12'd63 : 12'(pic_height - 13'd1);
   assign row_space = pic_width - {1'b0, unit_x};
   assign row_width = (row_space < 13'd64) ? 8'(row_space) : 8'd64;
@@ -48,74 +47,13 @@ module seq_luma_request
   assign row_fire       = unit_end_valid && request_ready && route_ready;
   assign unit_end_ready = row_fire;
 
-  // --------------------------------------------------------------- current unit
-  // Requests run ahead of need within the current unit only. A TB of a later
-  // unit waits until the bottom rows of every earlier unit are requested:
-  // its data would otherwise sit in the luma return ahead of those rows while
-  // the TB itself cannot be predicted before the earlier units have ended.
-  logic [5:0] current_column;
-  logic [5:0] current_row;
-  logic [5:0] next_column;
-  logic [5:0] next_row;
-
-  always_comb begin
-    logic [6:0] columns;
-    logic [6:0] rows;
-    logic [5:0] column;
-    logic [5:0] row;
-    logic       found;
-    columns     = 7'((pic_width + 13'd63) >> 6);
-    rows        = 7'((pic_height + 13'd63) >> 6);
-    next_column = '0;
-    next_row    = '0;
-    column      = '0;
-    row         = '0;
-    found       = 1'b0;
-    if (ctu_128) begin
-      // rest of the CTU in z-order, then the next CTU
-      for (int z = 3; z >= 1; z--) begin
-        column = {unit_x[11:7], 1'(z % 2)};
-        row    = {unit_y[11:7], 1'(z / 2)};
-        if (2'(z) > {unit_y[6], unit_x[6]} && 7'(column) < columns && 7'(row) < rows) begin
-          next_column = column;
-          next_row    = row;
-          found       = 1'b1;
-        end
-      end
-      if (!found) begin
-        if ({1'b0, unit_x[11:7], 1'b0} + 7'd2 < columns) begin
-          next_column = {unit_x[11:7], 1'b0} + 6'd2;
-          next_row    = {unit_y[11:7], 1'b0};
-        end else if ({1'b0, unit_y[11:7], 1'b0} + 7'd2 < rows) begin
-          next_row    = {unit_y[11:7], 1'b0} + 6'd2;
-        end
-      end
-    end else begin
-      if ({1'b0, unit_x[11:6]} + 7'd1 < columns) begin
-        next_column = unit_x[11:6] + 6'd1;
-        next_row    = unit_y[11:6];
-      end else if ({1'b0, unit_y[11:6]} + 7'd1 < rows) begin
-        next_row    = unit_y[11:6] + 6'd1;
-      end
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      current_column <= '0;
-      current_row    <= '0;
+      rows_requested <= '0;
     end else if (row_fire) begin
-      current_column <= next_column;
-      current_row    <= next_row;
-    end else if (order_clear) begin
-      current_column <= '0;
-      current_row    <= '0;
+      rows_requested <= rows_requested + 6'd1;
     end
   end
-
-  logic unit_ok;
-
-  assign unit_ok = (announce.x[11:6] == current_column) && (announce.y[11:6] == current_row);
 
   // --------------------------------------------------------------- announcements
   logic       top_done;
@@ -129,7 +67,7 @@ module seq_luma_request
   assign need_top     = (announce.count_top != '0) && !announce.top_from_memory && !top_done;
   assign need_left    = (announce.count_left != '0) && !left_done;
   assign last_request = !need_top && !need_left;
-  assign issue        = announce_valid && !unit_end_valid && !order_clear && unit_ok && request_ready && route_ready
+  assign issue        = announce_valid && !unit_end_valid && request_ready && route_ready
                      && (!last_request || gather_ready);
 
   assign announce_ready = issue && last_request;
@@ -169,7 +107,6 @@ module seq_luma_request
       route.kind      = ROUTE_ROW;
       route.last_beat = 10'(row_width >> 2) - 10'd1;
       route.word      = 9'(unit_x >> 3);
-      route.key       = end_key;
     end else if (need_top) begin
       request_x       = announce.x;
       request_y       = announce.y - 12'd1;
@@ -206,8 +143,7 @@ module seq_luma_request
     gather.left_requested  = (announce.count_left != '0);
     gather.x               = announce.x;
     gather.count_top       = announce.count_top;
-    gather.key_needed      = announce.key_needed;
-    gather.key_unit        = announce.key_unit;
+    gather.rows_before     = rows_requested;
   end
 
   assign gather_valid = issue && last_request;

@@ -31,7 +31,6 @@ module seq_luma_route
   output logic [8:0]  row_write_word,
   output logic [79:0] row_write_data,
   output logic        row_done,
-  output logic [11:0] row_key,
   output logic        busy
 );
 
@@ -103,12 +102,6 @@ module seq_luma_route
       row_done <= 1'b0;
     end else begin
       row_done <= move && last && (route.kind == ROUTE_ROW);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (move && last && route.kind == ROUTE_ROW) begin
-      row_key <= route.key;
     end
   end
 

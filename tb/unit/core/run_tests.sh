@@ -53,6 +53,7 @@ run seq_luma +seed=7 +width=1000 +height=72 +stall=50
 run seq_luma +seed=8 +ctu128 +width=392 +height=264 +stall=0 +cclm=100
 run seq_luma +seed=9 +width=4096 +height=128 +stall=10
 run seq_luma +seed=10 +ctu128 +width=4096 +height=264 +stall=30
+run seq_luma +seed=11 +ctu128 +column_first +width=392 +height=264 +stall=20
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -19,6 +19,7 @@ module seq_luma_tb;
   int cclm_percent;
   int stall_percent;
   bit x_fill;
+  bit column_first;    // 128 CTUs split vertically first: units in the order TL, BL, TR, BR
 
   initial begin
     if (!$value$plusargs("width=%d", pic_w)) pic_w = 192;
@@ -28,6 +29,7 @@ module seq_luma_tb;
     if (!$value$plusargs("cclm=%d", cclm_percent)) cclm_percent = 60;
     if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 20;
     x_fill = $test$plusargs("xfill");
+    column_first = $test$plusargs("column_first");
   end
 
   longint unsigned random_state;
@@ -221,8 +223,8 @@ module seq_luma_tb;
         for (int part = 0; part < ctu * ctu / 4096; part++) begin
           int ux;
           int uy;
-          ux = cx + 64 * (part % 2);
-          uy = cy + 64 * (part / 2);
+          ux = cx + 64 * (column_first ? part / 2 : part % 2);
+          uy = cy + 64 * (column_first ? part % 2 : part / 2);
           if (ux < pic_w && uy < pic_h) begin
             unit_x_of.push_back(ux);
             unit_y_of.push_back(uy);
@@ -296,6 +298,7 @@ module seq_luma_tb;
   longint cycle;
   int     announced;
   longint announce_cycle [$];
+  int     unit_done_count;
   int     errors;
 
   always @(posedge clk) begin
@@ -314,7 +317,10 @@ module seq_luma_tb;
         announce_cycle.push_back(cycle);
       end
       announced <= next;
-      if (next < cclm_list.size() && (!ann_valid || ann_ready) && !chance(stall_percent)) begin
+      // As the chroma loops do, a TB is announced once every earlier unit
+      // has ended.
+      if (next < cclm_list.size() && (!ann_valid || ann_ready) && !chance(stall_percent)
+          && tbs[cclm_list[next]].unit <= unit_done_count) begin
         tb_t tb;
         tb = tbs[cclm_list[next]];
         ann_valid                <= 1'b1;
@@ -466,7 +472,6 @@ module seq_luma_tb;
   int     tb_index;
   int     colum_beat;
   bit     neighbours_taken;
-  int     unit_done_count;
   bit     end_pending;
   int     tbs_checked;
   int     rows_done;

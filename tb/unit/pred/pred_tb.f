@@ -1,6 +1,7 @@
 rtl/common/ilkley_pkg.sv
 rtl/pred/pred_pkg.sv
 rtl/pred/pred_core_pkg.sv
+rtl/seq/seq_luma_pkg.sv
 model/ilkley_model_pkg.sv
 tb/unit/pred/pred_tb_pkg.sv
 tb/models/ICGx1_ASAP7_75t_R.sv
@@ -19,6 +20,12 @@ rtl/pred/pred_core_extend.sv
 rtl/pred/pred_core_lane.sv
 rtl/pred/pred_core_refs.sv
 rtl/pred/pred_core.sv
+rtl/seq/seq_luma_fifo.sv
+rtl/seq/seq_luma_hold.sv
+rtl/seq/seq_luma_request.sv
+rtl/seq/seq_luma_route.sv
+rtl/seq/seq_luma_gather.sv
+rtl/seq/seq_luma_neighbours.sv
 rtl/seq/seq_luma.sv
 rtl/pred/pred_fifo.sv
 rtl/pred/pred_avail.sv

@@ -23,12 +23,12 @@ module pred_tb;
   int stall_cr    = 0;
   int gap_header  = 10;    // percent of cycles a header waits
   int gap_residual = 10;
-  int serial_residual = 0; // one TB at a time in a random grant order, joint pairs in lock step
+  int serial_residual = 0; // one TB at a time in the merged chroma stream order
   int only_small  = 0;     // 4x4 TBs only
   int only_large  = 0;     // 64x64 TBs only
   int cclm_share  = 15;
   int joint_share = 8;
-  int timeout     = 2000000;
+  int timeout     = 300000;
   int data_check  = 1;
   int bit_exact   = 0;     // predict with the project's bit-level model
   int luma_model  = 0;     // 1: luma from the responder below, 0: stand-in sequencer tags
@@ -562,7 +562,6 @@ module pred_tb;
       residual_loaded[0] <= 0;
       residual_loaded[1] <= 0;
       granted      = '{0, 0};
-      pair_granted = 0;
       header_sent   = '{0, 0};
       residual_sent = '{0, 0};
       residual_tb_sent = '{0, 0};
@@ -600,16 +599,14 @@ module pred_tb;
   end
 
   // The serial mode stands in for the transform: it delivers the residual of
-  // one TB at a time, picks the plane at random where both wait, and moves
-  // the two halves of a joint Cb-Cr pair only together.
+  // one TB at a time in the merged chroma stream order (Cb k before Cr k
+  // before Cb k+1), as the arbiter grants them. The two halves of a joint
+  // Cb-Cr pair leave one after the other, the Cb half first.
   bit   granted [2];
   int   granted_tb [2];
-  bit   pair_granted;
 
-  assign cb_res_valid = pair_granted ? (residual_loaded[0] & residual_loaded[1] & cb_res_ready & cr_res_ready)
-                                     : residual_loaded[0];
-  assign cr_res_valid = pair_granted ? (residual_loaded[0] & residual_loaded[1] & cb_res_ready & cr_res_ready)
-                                     : residual_loaded[1];
+  assign cb_res_valid = residual_loaded[0];
+  assign cr_res_valid = residual_loaded[1];
 
   function automatic bit residual_allowed(input int plane);
     if (!serial_residual) return 1;
@@ -618,43 +615,22 @@ module pred_tb;
 
   function automatic void grant_residual();
     bit busy_grant;
-    bit can [2];
-    bit pair;
+    int next [2];
     int pick;
     if (!serial_residual) return;
     busy_grant = (granted[0] && residual_tb_sent[0] == granted_tb[0])
               || (granted[1] && residual_tb_sent[1] == granted_tb[1]);
     if (busy_grant) return;
-    granted[0]   = 0;
-    granted[1]   = 0;
-    pair_granted = 0;
-    pair         = 0;
+    granted[0] = 0;
+    granted[1] = 0;
     for (int p = 0; p < 2; p++) begin
-      can[p] = 0;
-      if (residual_tb_sent[p] < residual_tb_index[p].size()) begin
-        int n;
-        n = residual_tb_index[p][residual_tb_sent[p]];
-        if (tbs[n].joint == 0) begin
-          can[p] = 1;
-        end else if (residual_tb_sent[1 - p] < residual_tb_index[1 - p].size()
-                     && residual_tb_index[1 - p][residual_tb_sent[1 - p]] == n) begin
-          can[p] = 1;
-          pair   = 1;
-        end
-      end
+      next[p] = (residual_tb_sent[p] < residual_tb_index[p].size()) ? residual_tb_index[p][residual_tb_sent[p]]
+                                                                   : tbs.size();
     end
-    if (!can[0] && !can[1]) return;
-    pick = (can[0] && can[1]) ? rnd_range(0, 1) : (can[1] ? 1 : 0);
-    if (pair && tbs[residual_tb_index[pick][residual_tb_sent[pick]]].joint != 0) begin
-      granted[0]    = 1;
-      granted[1]    = 1;
-      granted_tb[0] = residual_tb_sent[0];
-      granted_tb[1] = residual_tb_sent[1];
-      pair_granted  = 1;
-    end else begin
-      granted[pick]    = 1;
-      granted_tb[pick] = residual_tb_sent[pick];
-    end
+    if (next[0] == tbs.size() && next[1] == tbs.size()) return;
+    pick = (next[0] <= next[1]) ? 0 : 1;
+    granted[pick]    = 1;
+    granted_tb[pick] = residual_tb_sent[pick];
   endfunction
 
   function automatic void advance_residual(input int plane);
@@ -775,6 +751,29 @@ module pred_tb;
         $display("ERROR announcement order: core holds plane %0d, luma sequencer serves plane %0d",
                  plane, u_pred.cclm_luma_top[2] - 1);
         errors++;
+      end
+    end
+  end
+
+  // Announcements follow the merged chroma stream order: Cb k, Cr k, Cb k+1.
+  int announced_last = -1;
+
+  always @(posedge clk) begin
+    if (rst_n && u_pred.ann_valid && u_pred.ann_ready) begin
+      int position;
+      position = -1;
+      foreach (tbs[n]) begin
+        if (position < 0 && tbs[n].x == int'(u_pred.ann_hdr.x) && tbs[n].y == int'(u_pred.ann_hdr.y)
+            && 2 * n + ((u_pred.ann_hdr.comp == 2'd2) ? 1 : 0) > announced_last) begin
+          position = 2 * n + ((u_pred.ann_hdr.comp == 2'd2) ? 1 : 0);
+        end
+      end
+      if (position < 0) begin
+        $display("ERROR announcement of plane %0d TB (%0d,%0d) out of the merged stream order",
+                 u_pred.ann_hdr.comp - 1, u_pred.ann_hdr.x, u_pred.ann_hdr.y);
+        errors++;
+      end else begin
+        announced_last = position;
       end
     end
   end
@@ -928,6 +927,7 @@ module pred_tb;
     void'($value$plusargs("data_check=%d", data_check));
     void'($value$plusargs("bit_exact=%d", bit_exact));
     void'($value$plusargs("luma_model=%d", luma_model));
+    void'($value$plusargs("timeout=%d", timeout));
     rng_state = 64'h9E3779B97F4A7C15 ^ longint'(seed);
     void'(rnd());
 
@@ -957,6 +957,16 @@ module pred_tb;
         repeat (timeout) @(posedge clk);
         $display("ERROR timeout: %0d and %0d beats left", expected_beat[0].size(), expected_beat[1].size());
         errors++;
+        for (int p = 0; p < 2; p++) begin
+          $display("plane %0d head: valid %0d (%0d,%0d) %0dx%0d mode %0d announced %0d ready %0d in flight %0d residual %0d/%0d",
+                   p, u_pred.head_valid[p], u_pred.head_desc[p].header.x, u_pred.head_desc[p].header.y,
+                   4 << u_pred.head_desc[p].header.log2w_m2, 4 << u_pred.head_desc[p].header.log2h_m2,
+                   u_pred.head_desc[p].header.mode, u_pred.head_announced[p], u_pred.head_ready[p],
+                   u_pred.in_flight[p], u_pred.head_desc[p].has_residual, u_pred.residual_valid[p]);
+        end
+        $display("core job valid %0d ready %0d plane %0d, cclm valid %0d ready %0d, announcement valid %0d ready %0d, luma requests queued %0d",
+                 u_pred.job_valid, u_pred.job_ready, u_pred.job_plane, u_pred.cclm_valid, u_pred.cclm_ready,
+                 u_pred.ann_valid, u_pred.ann_ready, luma_queue_x.size());
       end
     join_any
     repeat (20) @(posedge clk);

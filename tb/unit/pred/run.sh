@@ -47,16 +47,14 @@ run +seed=14 +pic_w=256 +pic_h=128 +only_large=1 +gap_header=0 +gap_residual=0 +
 # sparse headers, so that the loop bound is measured with an idle core
 run +seed=17 +pic_w=264 +pic_h=200 +ctu128=1 +gap_header=97 +gap_residual=0
 
-# residuals one TB at a time in a random order across the planes, as the
-# transform delivers them
+# residuals one TB at a time in the merged chroma stream order, as the
+# transform delivers them, with cross-component TBs on the top rows of the
+# lower units of 128 CTUs and joint Cb-Cr pairs
 run +seed=21 +pic_w=200 +pic_h=136 +serial_residual=1 +joint=0 +cclm=30
 run +seed=22 +pic_w=264 +pic_h=200 +ctu128=1 +serial_residual=1 +joint=0 +cclm=0
-
-# These stop today: a cross-component TB on the top row of a lower unit of a
-# 128 CTU waits for the other plane to end the unit above, and a joint Cb-Cr
-# pair larger than 4x4 needs both planes in prediction at once.
-run +seed=23 +pic_w=264 +pic_h=200 +ctu128=1 +serial_residual=1 +joint=0 +cclm=30 +timeout=300000
-run +seed=24 +pic_w=200 +pic_h=136 +serial_residual=1 +joint=10 +cclm=0 +timeout=300000
+run +seed=23 +pic_w=264 +pic_h=200 +ctu128=1 +serial_residual=1 +joint=0 +cclm=30
+run +seed=24 +pic_w=200 +pic_h=136 +serial_residual=1 +joint=10 +cclm=0
+run +seed=25 +pic_w=264 +pic_h=200 +ctu128=1 +serial_residual=1 +joint=15 +cclm=40
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
