@@ -31,15 +31,15 @@ The table lists every finding. Run names are the testbench's runs (its
        tree needs luma for over 1,000 cycles.
      - Luma is pulled on request for each CCLM TB, ahead of need, from the luma
        partition.
-     - ``workload``, ``random_*`` runs with CCLM TBs at every position in a
-       unit, single and dual tree
+     - ``workload`` and ``cclm`` runs, CCLM TBs at every position in a unit,
+       single and dual tree, with the luma model's slowest stated latency
    * - R-2
      - high
      - A dual tree serializes the luma and chroma loops. A dual-tree unit of
        4x4 TBs takes 9,216 cycles if luma waits 18 cycles a TB.
      - Throughput table adds the dual tree. The luma partition must accept a
        unit's residuals at the transform's rate.
-     - ``workload`` (dual-tree 4x4 unit), ``bench_ctu_cycles``
+     - ``workload`` (dual-tree 4x4 unit), ``bench_ctu_cycles`` 5,389
    * - R-3
      - high
      - ACT CUs lose the ping-pong. Three 32x32 intermediates exceed a
@@ -53,14 +53,15 @@ The table lists every finding. Run names are the testbench's runs (its
        and with Y uncoded G is nonzero, but the plan sent such TBs as headers.
      - Every ACT CU passes ``act_inv`` with zeros for uncoded planes.
        ``luma_res`` carries the G residual of every ACT CU.
-     - ``random_*`` runs with ACT CUs in each combination of coded flags
+     - ``act`` run, ACT CUs in each combination of coded flags and joint modes
    * - R-5
      - high
      - The 16-cycle residual bound could not hold at two lanes, for 4x4 ACT
        CUs, or behind a 64x64 TB.
      - The bound is measured with the transform free, from the CU's last
        coefficient for ACT. Small TBs transpose in registers. ``LANES`` is 4.
-     - bench assertions on L2 and L3 in every run, ``recon`` assertion on L1
+     - ``latency`` run and the bench's L2 and L3 checks in every run, the
+       L1 assertion in ``recon``
    * - R-6
      - medium
      - The size split left out the passes' input staging and undercounted the
@@ -74,8 +75,8 @@ The table lists every finding. Run names are the testbench's runs (its
        idle unit never sees a reset edge.
      - Every gate enable includes its domain's reset. Synchronizers and wake-up
        logic run on ungated clocks.
-     - ``reset_*`` runs from a random start state with every unit idle, first
-       AHB access after each reset
+     - ``reset_sweep`` run from a random start state, ``reset_core`` and
+       ``reset_fabric`` runs with an access in the first cycle after each reset
    * - R-8
      - high
      - The first AHB transfer after a fabric reset was lost behind a reset
@@ -83,8 +84,8 @@ The table lists every finding. Run names are the testbench's runs (its
      - ``fabric_rst_n`` is HRESETn, used without a synchronizer.
        ``hreadyout`` is high in reset. A transfer caught by a core reset ends
        with ERROR.
-     - ``reset_*`` runs: access in the first cycle after each reset, reset in
-       mid-transfer
+     - ``reset_core`` and ``reset_fabric`` runs: access in the first cycle
+       after each reset, reset in mid-transfer
    * - R-9
      - high
      - Resetting held data corrupts the other domain when a fabric reset
@@ -98,7 +99,8 @@ The table lists every finding. Run names are the testbench's runs (its
      - Signals routed on M1 cannot be changed by a respin that changes only V1
        and above.
      - Signals route on M2 to M7.
-     - floorplan check in CI, B0 frozen check
+     - floorplan check in CI (routing layers); the B0 frozen check is not
+       built yet
    * - R-11
      - medium
      - The 80 ps skew target does not keep port registers within sign-off's
@@ -106,14 +108,15 @@ The table lists every finding. Run names are the testbench's runs (its
        target and fail sign-off.
      - The tree places port registers within 25 ps of the mean. Every port is
        registered next to its pin.
-     - clock tree script at every corner, sign-off clocks check
+     - clock tree report (``flow/clock_report.tcl``); not run yet, since no
+       tree is built
    * - R-12
      - low
      - Spare clusters had no multiplexer, and a regular grid loses the clusters
        that fall on macros.
      - AND-OR cells serve as multiplexers. Clusters are placed so that points
        over macros are covered.
-     - spare coverage script
+     - spare reach report of the floorplan stage, 20.0 um worst (R03)
    * - R-13
      - high
      - Round-robin can deadlock the transform. A CCLM Cb TB granted before the
@@ -121,8 +124,8 @@ The table lists every finding. Run names are the testbench's runs (its
        chroma loop waits for the other loop's earlier TB.
      - A TB is eligible only when its residual can drain without a later grant
        (specification, transform arbitration).
-     - receiver unit test, ``random_*`` runs with CCLM and joint TBs under
-       back-pressure
+     - receiver unit bench (merged-order check), ``random``, ``cclm`` and
+       ``cases`` runs under back-pressure
    * - R-14
      - high
      - CCLM luma neighbours inside a 128x128 CTU were stored nowhere. A CCLM TB
@@ -130,18 +133,21 @@ The table lists every finding. Run names are the testbench's runs (its
        the bottom of unit 0 needs the previous CTU's unit 3.
      - The luma line memory takes every unit's bottom row. The luma partition
        keeps a left column of full CTU height.
-     - ``random_ctu128`` run with CCLM TBs at unit edges
+     - ``cclm`` run with 128x128 CTUs, CCLM TBs at unit edges, and the luma
+       sequencer's unit bench with column-first unit order
    * - R-15
      - high
      - The ACT schedule missed the 16-cycle bound for a 4x4 ACT CU by about 4
        cycles, since all three row passes followed the last coefficient.
      - The first two components' row passes run as their coefficients arrive,
        and their residuals are held.
-     - L3 assertion on 4x4 ACT CUs
+     - ``latency`` run, L3 check on isolated 4x4 ACT CUs; 13 cycles in the
+       transform's unit bench
    * - R-16
      - medium
      - One TB sideband could not describe independent Cb and Cr beats when Cr
        is stalled in one TB and Cb has moved to the next.
      - Each lane group has its own position and last sideband, held with its
        beat.
-     - ``random_*`` runs with independent back-pressure on the two groups
+     - ``random`` runs with independent back-pressure on the two groups;
+       the groups still share the prediction core (open item)
