@@ -116,8 +116,10 @@ package pred_core_pkg;
     int log2_value;
     value = 3 * inverse_of(magnitude) - 2;
     log2_value = 0;
-    while ((value >> (log2_value + 1)) != 0) begin
-      log2_value++;
+    for (int bit_index = 1; bit_index < 16; bit_index++) begin
+      if ((value >> bit_index) != 0) begin
+        log2_value = bit_index;
+      end
     end
     return log2_value - 8;
   endfunction
