@@ -251,25 +251,53 @@ module act_inv
   end
 
   // ------------------------------------------------------------------ conversion
-  // Written as flat sums, so that no add waits for another.
+  // With h = Cg >> 1 and k = Co >> 1, which are floor halves, the outputs
+  // are G = Y + h + Cg[0], t = Y + ~h + 1, B = Y + ~h + ~k + 2 and
+  // R = Y + ~h + k + 1 + Co[0]. Each is at most three operands, and the
+  // constants take the free low bit of the carry row and the carry input.
+  // The adders are written as parallel prefix adders, since synthesis
+  // built these sums as ripple chains that missed the clock.
+  function automatic logic [15:0] prefix_add(logic [15:0] a, logic [15:0] b, logic carry_in);
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    logic [15:0] half_sum;
+    half_sum       = a ^ b;
+    generate_bits  = a & b;
+    propagate_bits = half_sum;
+    generate_bits[0] = generate_bits[0] | (half_sum[0] & carry_in);
+    for (int distance = 1; distance < 16; distance = distance * 2) begin
+      for (int i = 15; i >= distance; i--) begin
+        generate_bits[i]  = generate_bits[i] | (propagate_bits[i] & generate_bits[i - distance]);
+        propagate_bits[i] = propagate_bits[i] & propagate_bits[i - distance];
+      end
+    end
+    return half_sum ^ {generate_bits[14:0], carry_in};
+  endfunction
+
   logic [3:0][15:0] luma;
-  logic [3:0][15:0] cg;
-  logic [3:0][15:0] co;
   logic [3:0][15:0] cg_half;
   logic [3:0][15:0] co_half;
+  logic [3:0][15:0] blue_sum;
+  logic [3:0][15:0] blue_carry;
+  logic [3:0][15:0] red_sum;
+  logic [3:0][15:0] red_carry;
   logic [3:0][15:0] t_value;
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      luma[i]    = {{3{stage_y[i][12]}}, stage_y[i]};
-      cg[i]      = {{4{stage_cg[i][11]}}, stage_cg[i]};
-      co[i]      = {{4{stage_co[i][11]}}, stage_co[i]};
-      cg_half[i] = {cg[i][15], cg[i][15:1]};
-      co_half[i] = {co[i][15], co[i][15:1]};
-      t_value[i] = luma[i] - cg_half[i];
-      out_g[i]   = luma[i] - cg_half[i] + cg[i];
-      out_b[i]   = luma[i] - cg_half[i] - co_half[i];
-      out_r[i]   = luma[i] - cg_half[i] - co_half[i] + co[i];
+      luma[i]       = {{3{stage_y[i][12]}}, stage_y[i]};
+      cg_half[i]    = {{5{stage_cg[i][11]}}, stage_cg[i][11:1]};
+      co_half[i]    = {{5{stage_co[i][11]}}, stage_co[i][11:1]};
+      blue_sum[i]   = luma[i] ^ ~cg_half[i] ^ ~co_half[i];
+      blue_carry[i] = {((luma[i][14:0] & ~cg_half[i][14:0]) | (luma[i][14:0] & ~co_half[i][14:0])
+                        | (~cg_half[i][14:0] & ~co_half[i][14:0])), 1'b1};
+      red_sum[i]    = luma[i] ^ ~cg_half[i] ^ co_half[i];
+      red_carry[i]  = {((luma[i][14:0] & ~cg_half[i][14:0]) | (luma[i][14:0] & co_half[i][14:0])
+                        | (~cg_half[i][14:0] & co_half[i][14:0])), 1'b1};
+      t_value[i]    = prefix_add(luma[i], ~cg_half[i], 1'b1);
+      out_g[i]      = prefix_add(luma[i], cg_half[i], stage_cg[i][0]);
+      out_b[i]      = prefix_add(blue_sum[i], blue_carry[i], 1'b1);
+      out_r[i]      = prefix_add(red_sum[i], red_carry[i], stage_co[i][0]);
     end
   end
 

@@ -73,7 +73,7 @@ module itx
   logic                   column_issue;
   itx_col_tag_t           column_tag;
   logic [31:0][15:0]      column_in;
-  logic [1:0][31:0][11:0] column_coef;
+  logic [1:0][31:0][15:0] column_coef;
   logic [1:0][1:0][11:0]  column_correction;
   logic                   column_busy;
 
@@ -307,7 +307,7 @@ module itx
   itx_job_t               job_in;
   logic                   row_issue;
   itx_row_tag_t           row_tag;
-  logic [1:0][31:0][11:0] row_coef;
+  logic [1:0][31:0][15:0] row_coef;
   logic [1:0][1:0][11:0]  row_correction;
   logic                   row_busy;
 

@@ -6,13 +6,14 @@ module itx_coef (
   input  logic [2:0]             log2n_m2,
   input  logic [3:0]             pair,
   input  logic                   zero,
-  output logic [1:0][31:0][11:0] coef,
+  output logic [1:0][31:0][15:0] coef,
   output logic [1:0][1:0][11:0]  correction
 );
 
-  // Each coefficient leaves as four radix-4 Booth digits, each as the bits
-  // negative, one and two (bits 3j+2, 3j+1 and 3j), since the products take
-  // them straight from the coefficient register.
+  // Each coefficient leaves as four radix-4 Booth digits, each as the
+  // selects minus two, minus one, plus two and plus one (bits 4j+3 down to
+  // 4j), since the products take them straight from the coefficient
+  // register. A digit of zero selects nothing, also when its sign bit is set.
 
   // ------------------------------------------------------------------ matrix
   // Magnitudes of the 64-point matrix by angle index (Versatile Video Coding
@@ -30,24 +31,29 @@ module itx_coef (
   };
 
   // Entry of input k for output 2 * pair + lane, for every size and pair.
-  function automatic logic [11:0] booth_digits(logic [7:0] value);
-    logic [11:0] digits;
+  function automatic logic [15:0] booth_digits(logic [7:0] value);
+    logic [15:0] digits;
     logic        high;
     logic        middle;
     logic        low;
+    logic        one;
+    logic        two;
     for (int j = 0; j < 4; j++) begin
       high   = value[2 * j + 1];
       middle = value[2 * j];
       low    = (j == 0) ? 1'b0 : value[(2 * j + 7) % 8];
-      digits[3 * j + 2] = high;
-      digits[3 * j + 1] = middle ^ low;
-      digits[3 * j]     = (high & !middle & !low) | (!high & middle & low);
+      one    = middle ^ low;
+      two    = (high & !middle & !low) | (!high & middle & low);
+      digits[4 * j + 3] = high & two;
+      digits[4 * j + 2] = high & one;
+      digits[4 * j + 1] = !high & two;
+      digits[4 * j]     = !high & one;
     end
     return digits;
   endfunction
 
-  function automatic logic [127:0][11:0] coef_column(int lane, int k);
-    logic [127:0][11:0] column;
+  function automatic logic [127:0][15:0] coef_column(int lane, int k);
+    logic [127:0][15:0] column;
     for (int index = 0; index < 128; index++) begin
       int size_code = index / 16;
       int points    = 4 << size_code;
@@ -73,11 +79,11 @@ module itx_coef (
   // The +1 of every negated Booth row depends on the coefficients alone.
   // For each output pair the sums over the even and the odd inputs are
   // given as their sum (entry 0) and their difference (entry 1).
-  function automatic int negated_rows(logic [11:0] digits);
+  function automatic int negated_rows(logic [15:0] digits);
     int total;
     total = 0;
     for (int j = 0; j < 4; j++) begin
-      if (digits[3 * j + 2]) begin
+      if (digits[4 * j + 3] || digits[4 * j + 2]) begin
         total = total + (1 << (2 * j));
       end
     end
@@ -86,7 +92,7 @@ module itx_coef (
 
   function automatic logic [127:0][1:0][11:0] correction_column(int lane);
     logic [127:0][1:0][11:0] column;
-    logic [31:0][127:0][11:0] digits;
+    logic [31:0][127:0][15:0] digits;
     int                       even_total;
     int                       odd_total;
     for (int k = 0; k < 32; k++) begin
@@ -115,9 +121,9 @@ module itx_coef (
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     for (genvar k = 0; k < 32; k++) begin : g_input
-      localparam logic [127:0][11:0] COLUMN = coef_column(lane, k);
+      localparam logic [127:0][15:0] COLUMN = coef_column(lane, k);
 
-      assign coef[lane][k] = zero ? 12'd0 : COLUMN[index];
+      assign coef[lane][k] = zero ? 16'd0 : COLUMN[index];
     end
 
     localparam logic [127:0][1:0][11:0] CORRECTION = correction_column(lane);

@@ -30,7 +30,7 @@ module itx_col
   output logic                   pass_valid,
   output itx_col_tag_t           pass_tag,
   output logic [31:0][15:0]      pass_data,
-  output logic [1:0][31:0][11:0] pass_coef,
+  output logic [1:0][31:0][15:0] pass_coef,
   output logic [1:0][1:0][11:0]  pass_correction,
 
   output logic                   busy
@@ -133,8 +133,11 @@ module itx_col
 
   assign ready_internal = expect_coef ? (ready_column && (!first_beat || alloc_ok))
                                       : desc_space;
+  // Beats are taken inside without the reset term of the port, which keeps
+  // the reset input off the coefficient lookup. A beat taken in reset only
+  // writes registers that are reset or rewritten before use.
   assign job_ready      = ready_internal & rst_n;
-  assign accept         = job_valid && job_ready;
+  assign accept         = job_valid && ready_internal;
   assign header_accept  = accept && !expect_coef;
   assign coef_accept    = accept && expect_coef;
   assign first_accept   = coef_accept && first_beat;
@@ -262,7 +265,7 @@ module itx_col
   logic                   compute_valid;
   logic                   fill_free;
   logic [3:0]             pair;
-  logic [1:0][31:0][11:0] coef_q;
+  logic [1:0][31:0][15:0] coef_q;
   logic [1:0][1:0][11:0]  correction_q;
 
   column_meta_t           meta_now;
@@ -278,7 +281,7 @@ module itx_col
   logic                   transfer;
   logic [3:0]             next_pair;
   logic [2:0]             next_rows_code;
-  logic [1:0][31:0][11:0] coef_next;
+  logic [1:0][31:0][15:0] coef_next;
   logic [1:0][1:0][11:0]  correction_next;
 
   // ------------------------------------------------------------------ column state

@@ -6,7 +6,7 @@ module itx_dot_product #(
   parameter int WIDTH = 28
 ) (
   input  logic [3:0][15:0] data,
-  input  logic [3:0][11:0] coef,
+  input  logic [3:0][15:0] coef,
   output logic [WIDTH-1:0] sum,
   output logic [WIDTH-1:0] carry
 );
@@ -14,28 +14,29 @@ module itx_dot_product #(
   // sum + carry is the dot product modulo 2^WIDTH, plus 2^16 for each row
   // and minus 1 for each negated row, both of which the caller takes back.
   // Each product is four radix-4 Booth rows of the coefficient, whose digits
-  // come ready encoded (negative, one and two in bits 3j+2, 3j+1 and 3j). A
-  // row holds its partial product with the sign bit inverted.
+  // come as one-hot selects (minus two, minus one, plus two and plus one in
+  // bits 4j+3 down to 4j). A negated row selects the inverted data, so no
+  // gate follows the select. A row holds its partial product with the sign
+  // bit inverted.
 
   localparam int TERMS = 4;
   localparam int ROWS  = TERMS * 4;
 
   // ------------------------------------------------------------------ partial products
-  logic [TERMS-1:0][3:0]       digit_high;
-  logic [TERMS-1:0][3:0]       digit_one;
-  logic [TERMS-1:0][3:0]       digit_two;
+  logic [TERMS-1:0][16:0]      single;
+  logic [TERMS-1:0][16:0]      double;
   logic [TERMS-1:0][3:0][16:0] partial;
   logic [ROWS-1:0][WIDTH-1:0]  rows;
 
   always_comb begin
     for (int t = 0; t < TERMS; t++) begin
+      single[t] = {data[t][15], data[t]};
+      double[t] = {data[t], 1'b0};
       for (int j = 0; j < 4; j++) begin
-        digit_high[t][j]   = coef[t][3 * j + 2];
-        digit_one[t][j]    = coef[t][3 * j + 1];
-        digit_two[t][j]    = coef[t][3 * j];
-        partial[t][j]      = (({17{digit_one[t][j]}} & {data[t][15], data[t]})
-                            | ({17{digit_two[t][j]}} & {data[t], 1'b0}))
-                           ^ {17{digit_high[t][j]}};
+        partial[t][j] = ({17{coef[t][4 * j]}} & single[t])
+                      | ({17{coef[t][4 * j + 1]}} & double[t])
+                      | ({17{coef[t][4 * j + 2]}} & ~single[t])
+                      | ({17{coef[t][4 * j + 3]}} & ~double[t]);
       end
     end
   end

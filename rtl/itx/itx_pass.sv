@@ -12,7 +12,7 @@ module itx_pass #(
   input  logic                   in_valid,
   input  logic [TAG_BITS-1:0]    in_tag,
   input  logic [31:0][15:0]      in_data,
-  input  logic [1:0][31:0][11:0] coef,
+  input  logic [1:0][31:0][15:0] coef,
   input  logic [1:0][1:0][11:0]  correction,
   output logic                   out_valid,
   output logic [TAG_BITS-1:0]    out_tag,
@@ -52,8 +52,9 @@ module itx_pass #(
 
   // ------------------------------------------------------------------ products
   // Each group takes four products of one parity in carry-save form, so
-  // stage 1 holds eight groups per output pair. Stage 2 reduces the groups
-  // of each output to carry-save form, and the one carry chain follows.
+  // stage 1 holds eight groups per output pair. Stage 2 reduces all groups
+  // of each output to carry-save form in one tree, and the one carry chain
+  // follows.
   logic [1:0][3:0][27:0] even_sum;
   logic [1:0][3:0][27:0] even_carry;
   logic [1:0][3:0][27:0] odd_sum;
@@ -104,71 +105,45 @@ module itx_pass #(
   end
 
   // ------------------------------------------------------------------ butterfly
-  // The even and the odd groups of a pair are each reduced once. Low outputs
-  // add the two and high outputs subtract the odd part, as its inverted rows
-  // plus two. One constant row takes back the group offsets and adds the
-  // rounding offset, and one row adds the corrections of the negated Booth
-  // rows. Every sum is exact modulo 2^28, which holds every result.
+  // Low outputs add the even and the odd groups, and high outputs add the
+  // even groups to the inverted odd groups, with 8 for the eight inversions.
+  // Each output reduces its 16 group rows, a constant row and a correction
+  // row in one tree of six levels, which is one level less than reducing
+  // the parts first. The low constant takes back the group offsets, which
+  // cancel in the high outputs, and both add the rounding offset. The
+  // corrections add the +1 of the negated Booth rows. Every sum is exact
+  // modulo 2^28, which holds every result.
   localparam logic [27:0] ROUNDING     = 28'(1 << (SHIFT - 1));
   localparam logic [27:0] GROUP_OFFSET = 28'd4 * (28'd1 << 16) + 28'd4 * (28'd1 << 18)
                                        + 28'd4 * (28'd1 << 20) + 28'd4 * (28'd1 << 22);
 
-  logic [1:0][7:0][27:0] even_rows;
-  logic [1:0][7:0][27:0] odd_rows;
-  logic [1:0][27:0]      even_part_sum;
-  logic [1:0][27:0]      even_part_carry;
-  logic [1:0][27:0]      odd_part_sum;
-  logic [1:0][27:0]      odd_part_carry;
-  logic [1:0][5:0][27:0] low_rows;
-  logic [1:0][5:0][27:0] high_rows;
-  logic [1:0][27:0]      low_sum;
-  logic [1:0][27:0]      low_carry;
-  logic [1:0][27:0]      high_sum;
-  logic [1:0][27:0]      high_carry;
+  logic [1:0][17:0][27:0] low_rows;
+  logic [1:0][17:0][27:0] high_rows;
+  logic [1:0][27:0]       low_sum;
+  logic [1:0][27:0]       low_carry;
+  logic [1:0][27:0]       high_sum;
+  logic [1:0][27:0]       high_carry;
 
   for (genvar p = 0; p < 2; p++) begin : g_butterfly
     always_comb begin
       for (int j = 0; j < 4; j++) begin
-        even_rows[p][2 * j]     = stage_even_sum[p][j];
-        even_rows[p][2 * j + 1] = stage_even_carry[p][j];
-        odd_rows[p][2 * j]      = stage_odd_sum[p][j];
-        odd_rows[p][2 * j + 1]  = stage_odd_carry[p][j];
+        low_rows[p][4 * j]      = stage_even_sum[p][j];
+        low_rows[p][4 * j + 1]  = stage_even_carry[p][j];
+        low_rows[p][4 * j + 2]  = stage_odd_sum[p][j];
+        low_rows[p][4 * j + 3]  = stage_odd_carry[p][j];
+        high_rows[p][4 * j]     = stage_even_sum[p][j];
+        high_rows[p][4 * j + 1] = stage_even_carry[p][j];
+        high_rows[p][4 * j + 2] = ~stage_odd_sum[p][j];
+        high_rows[p][4 * j + 3] = ~stage_odd_carry[p][j];
       end
+      low_rows[p][16]  = ROUNDING - 28'd8 * GROUP_OFFSET;
+      low_rows[p][17]  = {16'd0, stage_correction[p][0]};
+      high_rows[p][16] = ROUNDING + 28'd8;
+      high_rows[p][17] = {{16{stage_correction[p][1][11]}}, stage_correction[p][1]};
     end
 
     itx_compress #(
-      .ROWS  (8),
-      .WIDTH (28)
-    ) u_even (
-      .rows  (even_rows[p]),
-      .sum   (even_part_sum[p]),
-      .carry (even_part_carry[p])
-    );
-
-    itx_compress #(
-      .ROWS  (8),
-      .WIDTH (28)
-    ) u_odd (
-      .rows  (odd_rows[p]),
-      .sum   (odd_part_sum[p]),
-      .carry (odd_part_carry[p])
-    );
-
-    assign low_rows[p][0]  = even_part_sum[p];
-    assign low_rows[p][1]  = even_part_carry[p];
-    assign low_rows[p][2]  = odd_part_sum[p];
-    assign low_rows[p][3]  = odd_part_carry[p];
-    assign low_rows[p][4]  = ROUNDING - 28'd8 * GROUP_OFFSET;
-    assign low_rows[p][5]  = {16'd0, stage_correction[p][0]};
-    assign high_rows[p][0] = even_part_sum[p];
-    assign high_rows[p][1] = even_part_carry[p];
-    assign high_rows[p][2] = ~odd_part_sum[p];
-    assign high_rows[p][3] = ~odd_part_carry[p];
-    assign high_rows[p][4] = ROUNDING + 28'd2;
-    assign high_rows[p][5] = {{16{stage_correction[p][1][11]}}, stage_correction[p][1]};
-
-    itx_compress #(
-      .ROWS  (6),
+      .ROWS  (18),
       .WIDTH (28)
     ) u_low (
       .rows  (low_rows[p]),
@@ -177,7 +152,7 @@ module itx_pass #(
     );
 
     itx_compress #(
-      .ROWS  (6),
+      .ROWS  (18),
       .WIDTH (28)
     ) u_high (
       .rows  (high_rows[p]),

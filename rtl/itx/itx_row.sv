@@ -36,7 +36,7 @@ module itx_row
   // row pass
   output logic                   pass_valid,
   output itx_row_tag_t           pass_tag,
-  output logic [1:0][31:0][11:0] pass_coef,
+  output logic [1:0][31:0][15:0] pass_coef,
   output logic [1:0][1:0][11:0]  pass_correction,
 
   output logic                   busy
@@ -143,8 +143,8 @@ module itx_row
   // The pass registers the staging row first, so the coefficients of the
   // issued pair are registered beside it.
   logic [2:0]             width_code;
-  logic [1:0][31:0][11:0] coef_now;
-  logic [1:0][31:0][11:0] coef_q;
+  logic [1:0][31:0][15:0] coef_now;
+  logic [1:0][31:0][15:0] coef_q;
   logic [1:0][1:0][11:0]  correction_now;
   logic [1:0][1:0][11:0]  correction_q;
 

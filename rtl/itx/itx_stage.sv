@@ -41,8 +41,10 @@ module itx_stage (
 
   // ------------------------------------------------------------------ writes
   // A buffer is written either by the loader or by the column pass, never by
-  // both, so each buffer takes one word bus for columns 8 to 15 and one for
-  // the rest, and every column only needs its enable.
+  // both, so each buffer takes one word bus for columns 0 to 7 and one for
+  // columns 8 to 15, and every column only needs its enable. Columns 16 to
+  // 31 take the loader word straight, which keeps the column pass words at
+  // a fanout of eight registers per buffer.
   logic [1:0]            from_load;
   logic [1:0][3:0][15:0] bus_low;
   logic [1:0][3:0][15:0] bus_high;
@@ -81,7 +83,13 @@ module itx_stage (
       );
 
       always_ff @(posedge word_clk) begin
-        word <= (c >= 8 && c < 16) ? bus_high[b] : bus_low[b];
+        if (c < 8) begin
+          word <= bus_low[b];
+        end else if (c < 16) begin
+          word <= bus_high[b];
+        end else begin
+          word <= load_word;
+        end
       end
 
       for (genvar r = 0; r < 4; r++) begin : g_row
