@@ -18,7 +18,7 @@ all: place
 
 # The bench, its design description and the lock, as CI runs them.
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
 # Constraints and taps of the placed design before routing.
 early: $(VIEWS)/3_place.def
