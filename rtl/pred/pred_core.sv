@@ -65,6 +65,7 @@ module pred_core
   setup_t           setup_in;
   logic [3:0][16:0] angle_base_in;
   logic [3:0][16:0] inverse_base_in;
+  logic [3:0][20:0] inverse_ahead_in;
   pick_t [3:0]      picks_in;
   logic             no_neighbours_in;
 
@@ -79,6 +80,7 @@ module pred_core
     .setup          (setup_in),
     .angle_base     (angle_base_in),
     .inverse_base   (inverse_base_in),
+    .inverse_ahead  (inverse_ahead_in),
     .picks          (picks_in),
     .no_neighbours  (no_neighbours_in)
   );
@@ -167,16 +169,12 @@ module pred_core
   logic             pick_cycle;
   lane_read_t [3:0] pick_read;
 
+  // Each source holds its indices at zero while it does not read, so the
+  // sources merge by OR and the wide bank selects wait on no multiplexer.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      if (pick_cycle) begin
-        read[k] = pick_read[k];
-      end else begin
-        read[k] = idx_read[k];
-        if (extend_active) begin
-          read[k].side_index = extend_index[k];
-        end
-      end
+      read[k]            = idx_read[k] | pick_read[k];
+      read[k].side_index = idx_read[k].side_index | pick_read[k].side_index | extend_index[k];
     end
   end
 
@@ -205,6 +203,7 @@ module pred_core
     .accept          (accept),
     .setup_in        (setup_in),
     .inverse_base_in (inverse_base_in),
+    .inverse_ahead_in (inverse_ahead_in),
     .active          (extend_active),
     .side_index      (extend_index),
     .write           (extend_write),
@@ -226,6 +225,8 @@ module pred_core
     .value       (dc_result)
   );
 
+  // A CCLM job's first beat leaves in the cycle its luma neighbours are
+  // taken, since the model is needed only from the third arithmetic stage.
   logic cclm_go;
 
   pred_core_cclm u_cclm (
@@ -258,22 +259,26 @@ module pred_core
   // Beat pipeline
   // ==========================================================================
   // Every stage moves together when the output register is empty or read.
-  // Stages: beat register (reads the banks), select, two arithmetic stages,
+  // Stages: beat register (reads the banks), select, three arithmetic stages,
   // filter into the output register.
   lane_beat_t [3:0] idx_lane;
   beat_t            idx_beat;
   logic             fire;
+  logic             valid_read;
   logic             valid_one;
   logic             valid_two;
+  logic             valid_mid;
   logic             valid_three;
   logic             out_valid;
+  beat_t            beat_read;
   beat_t            beat_one;
   beat_t            beat_two;
+  beat_t            beat_mid;
   beat_t            beat_three;
   logic             out_last;
 
   assign advance     = ~out_valid | pred_ready;
-  assign pipe_active = gen_busy | idx_valid | valid_one | valid_two | valid_three;
+  assign pipe_active = gen_busy | idx_valid | valid_read | valid_one | valid_two | valid_mid | valid_three;
   assign busy        = pipe_active | out_valid | extend_active | cclm_busy | dc_busy;
 
   pred_core_beat u_beat (
@@ -286,7 +291,7 @@ module pred_core
     .inverse_base_in (inverse_base_in),
     .tag_in          (new_tag),
     .advance         (advance),
-    .cclm_go         (cclm_go),
+    .cclm_go         (cclm_go | cclm_ready),
     .colum_valid     (colum_valid),
     .colum_ready     (colum_ready),
     .colum_data      (colum_data),
@@ -300,23 +305,29 @@ module pred_core
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       idx_valid   <= 1'b0;
+      valid_read  <= 1'b0;
       valid_one   <= 1'b0;
       valid_two   <= 1'b0;
+      valid_mid   <= 1'b0;
       valid_three <= 1'b0;
       out_valid   <= 1'b0;
     end else if (advance) begin
       idx_valid   <= fire;
-      valid_one   <= idx_valid;
+      valid_read  <= idx_valid;
+      valid_one   <= valid_read;
       valid_two   <= valid_one;
-      valid_three <= valid_two;
+      valid_mid   <= valid_two;
+      valid_three <= valid_mid;
       out_valid   <= valid_three;
     end
   end
 
   always_ff @(posedge pipe_clk) begin
-    beat_one   <= idx_beat;
+    beat_read  <= idx_beat;
+    beat_one   <= beat_read;
     beat_two   <= beat_one;
-    beat_three <= beat_two;
+    beat_mid   <= beat_two;
+    beat_three <= beat_mid;
     out_last   <= beat_three.last;
   end
 
@@ -324,10 +335,12 @@ module pred_core
   job_const_t const_select;
   job_const_t const_one;
   job_const_t const_two;
+  job_const_t const_mid;
 
-  assign const_select = job_const[idx_beat.tag];
+  assign const_select = job_const[beat_read.tag];
   assign const_one    = job_const[beat_one.tag];
   assign const_two    = job_const[beat_two.tag];
+  assign const_mid    = job_const[beat_mid.tag];
 
   for (genvar k = 0; k < 4; k++) begin : g_lane
     pred_core_lane u_lane (
@@ -336,17 +349,19 @@ module pred_core
       .second          (second[k]),
       .side            (side[k]),
       .lane_in         (idx_lane[k]),
-      .beat_select     (idx_beat),
+      .beat_select     (beat_read),
       .top_right       (const_select.top_right),
       .bottom_left     (const_select.bottom_left),
       .beat_one        (beat_one),
       .log2_width_one  (const_one.log2_width),
       .log2_height_one (const_one.log2_height),
       .corner_one      (const_one.corner),
-      .beat_two        (beat_two),
-      .log2_width      (const_two.log2_width),
-      .log2_height     (const_two.log2_height),
-      .slope           (slope[beat_two.tag]),
+      .log2_width_two  (const_two.log2_width),
+      .log2_height_two (const_two.log2_height),
+      .beat_mid        (beat_mid),
+      .log2_width_mid  (const_mid.log2_width),
+      .log2_height_mid (const_mid.log2_height),
+      .slope           (slope[beat_mid.tag]),
       .beat_three      (beat_three),
       .dc              (dc_value[beat_three.tag]),
       .shift           (shift[beat_three.tag]),

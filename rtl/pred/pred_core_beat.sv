@@ -63,12 +63,15 @@ module pred_core_beat
     end
   end
 
+  logic [16:0] angle_step;
+
   always_ff @(posedge clk) begin
     if (accept) begin
       setup        <= setup_in;
       angle_base   <= angle_base_in;
       inverse_base <= inverse_base_in;
       tag          <= tag_in;
+      angle_step   <= setup_in.horizontal ? {{4{setup_in.angle[10]}}, setup_in.angle, 2'b00} : 17'(setup_in.angle);
     end
   end
 
@@ -90,6 +93,27 @@ module pred_core_beat
   // --------------------------------------------------------------- accumulators
   // A vertical-family job steps the angle once a row and the projection once
   // a beat, a horizontal-family job the other way round.
+
+  // The angle sum is split in two halves with the upper half formed for both
+  // carries, which keeps the carry chain of the accumulator loop short.
+  function automatic logic [16:0] split_sum(input logic [16:0] value, input logic [16:0] step);
+    logic [9:0] low;
+    logic [7:0] high_plain;
+    logic [7:0] high_carry;
+    low        = {1'b0, value[8:0]} + {1'b0, step[8:0]};
+    high_plain = value[16:9] + step[16:9];
+    high_carry = value[16:9] + step[16:9] + 8'd1;
+    return {low[9] ? high_carry : high_plain, low[8:0]};
+  endfunction
+
+  logic [3:0][16:0] angle_next;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      angle_next[k] = split_sum(angle_acc[k], angle_step);
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       if (accept) begin
@@ -98,7 +122,7 @@ module pred_core_beat
       end else if (fire) begin
         if (!setup.horizontal) begin
           if (row_end) begin
-            angle_acc[k]   <= angle_acc[k] + 17'(setup.angle);
+            angle_acc[k]   <= angle_next[k];
             inverse_acc[k] <= 21'(inverse_base[k]);
           end else begin
             inverse_acc[k] <= inverse_acc[k] + {4'd0, setup.inverse, 2'b00};
@@ -108,7 +132,7 @@ module pred_core_beat
             angle_acc[k]   <= angle_base[k];
             inverse_acc[k] <= inverse_acc[k] + 21'(setup.inverse);
           end else begin
-            angle_acc[k]   <= angle_acc[k] + {{4{setup.angle[10]}}, setup.angle, 2'b00};
+            angle_acc[k]   <= angle_next[k];
           end
         end
       end
@@ -164,8 +188,13 @@ module pred_core_beat
       read_next[k].first_odd = main_index[0];
 
       // side sample S[u + projection], projection 0 unless filtered
+      // a negative angle reads no side sample and leaves the side port to the extension
       side_index = 13'(base_side) + 13'(inverse_acc[k][20:9]);
-      read_next[k].side_index = (side_index > 13'd128) ? 7'd127 : 7'(side_index - 13'd1);
+      if (setup.negative) begin
+        read_next[k].side_index = '0;
+      end else begin
+        read_next[k].side_index = (side_index > 13'd128) ? 7'd127 : 7'(side_index - 13'd1);
+      end
 
       lane_next[k].fraction = angle_acc[k][4:0];
       lane_next[k].shift_a  = weight_shift(setup.horizontal ? row : x, setup.nscale);
@@ -184,8 +213,14 @@ module pred_core_beat
   end
 
   // --------------------------------------------------------------- beat register
+  // The read indices are zero without a beat, because the core ORs them with
+  // the CCLM picks and the extension.
   always_ff @(posedge pipe_clk) begin
-    read <= read_next;
+    if (!rst_n || !fire) begin
+      read <= '0;
+    end else begin
+      read <= read_next;
+    end
     lane <= lane_next;
     beat <= beat_next;
   end

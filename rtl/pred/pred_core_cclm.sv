@@ -110,8 +110,12 @@ module pred_core_cclm
   // --------------------------------------------------------------- chroma picks
   // Above samples are M[1 + position], left samples S[1 + position]. The read
   // indices are registered with the job, so the pick cycle is a plain read.
+  // They are zero in every other cycle, because the core ORs them into the
+  // lane read indices.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (!rst_n || !accept) begin
+      pick_read <= '0;
+    end else begin
       for (int k = 0; k < 4; k++) begin
         logic [7:0] main_index;
         main_index              = 8'(position[k]) + 8'd1;

@@ -17,24 +17,27 @@ module pred_core_dc (
   output logic [9:0] value
 );
 
-  logic [3:0] run;
+  logic [4:0] run;
   logic [2:0] width_log2;
   logic [2:0] height_log2;
+  logic       job_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       run <= '0;
     end else begin
-      run <= {run[2:0], start};
+      run <= {run[3:0], start};
     end
   end
 
-  assign busy  = (run != '0);
-  assign write = run[3];
+  // The last stage holds its own tag and sums, so the next job may start
+  // while it runs.
+  assign busy  = (run[3:0] != '0);
+  assign write = run[4];
 
   always_ff @(posedge clk) begin
     if (start) begin
-      tag         <= tag_in;
+      job_tag     <= tag_in;
       width_log2  <= log2_width;
       height_log2 <= log2_height;
     end
@@ -49,10 +52,10 @@ module pred_core_dc (
   always_ff @(posedge clk) begin
     if (run[0]) begin
       for (int i = 0; i < 16; i++) begin
-        top_four[i]  <= 12'(11'(main_bank[4 * i + 1]) + 11'(main_bank[4 * i + 2]))
-                      + 12'(11'(main_bank[4 * i + 3]) + 11'(main_bank[4 * i + 4]));
-        left_four[i] <= 12'(11'(side_bank[4 * i + 1]) + 11'(side_bank[4 * i + 2]))
-                      + 12'(11'(side_bank[4 * i + 3]) + 11'(side_bank[4 * i + 4]));
+        top_four[i]  <= 12'(main_bank[4 * i + 1]) + 12'(main_bank[4 * i + 2])
+                      + 12'(main_bank[4 * i + 3]) + 12'(main_bank[4 * i + 4]);
+        left_four[i] <= 12'(side_bank[4 * i + 1]) + 12'(side_bank[4 * i + 2])
+                      + 12'(side_bank[4 * i + 3]) + 12'(side_bank[4 * i + 4]);
       end
     end
   end
@@ -107,20 +110,25 @@ module pred_core_dc (
   end
 
   // --------------------------------------------------------------- average
-  always_comb begin
-    logic [16:0] total;
-    logic [2:0]  shift;
-    if (width_log2 == height_log2) begin
-      total = 17'(top_sum) + 17'(left_sum) + (17'd1 << width_log2);
-      shift = width_log2 + 3'd1;
-    end else if (width_log2 > height_log2) begin
-      total = 17'(top_sum) + (17'd1 << (width_log2 - 3'd1));
-      shift = width_log2;
-    end else begin
-      total = 17'(left_sum) + (17'd1 << (height_log2 - 3'd1));
-      shift = height_log2;
+  logic [16:0] total;
+  logic [2:0]  shift;
+
+  always_ff @(posedge clk) begin
+    if (run[3]) begin
+      tag <= job_tag;
+      if (width_log2 == height_log2) begin
+        total <= 17'(top_sum) + 17'(left_sum) + (17'd1 << width_log2);
+        shift <= width_log2 + 3'd1;
+      end else if (width_log2 > height_log2) begin
+        total <= 17'(top_sum) + (17'd1 << (width_log2 - 3'd1));
+        shift <= width_log2;
+      end else begin
+        total <= 17'(left_sum) + (17'd1 << (height_log2 - 3'd1));
+        shift <= height_log2;
+      end
     end
-    value = 10'(total >> shift);
   end
+
+  assign value = 10'(total >> shift);
 
 endmodule

@@ -15,6 +15,7 @@ module pred_core_decode
   output setup_t            setup,
   output logic [3:0][16:0]  angle_base,     // (k + 1) * angle, or angle for vertical
   output logic [3:0][16:0]  inverse_base,   // projection accumulators at a row start
+  output logic [3:0][20:0]  inverse_ahead,  // extension projections one group ahead
   output pick_t [3:0]       picks,
   output logic              no_neighbours
 );
@@ -29,6 +30,7 @@ module pred_core_decode
     logic signed [3:0]  pdpc_offset;
     logic [3:0][16:0]   angle_base;
     logic [3:0][16:0]   inverse_base;
+    logic [3:0][20:0]   inverse_ahead;
   } mode_rom_t;
 
   function automatic mode_rom_t rom_entry(input int mapped);
@@ -56,6 +58,7 @@ module pred_core_decode
       end else begin
         entry.inverse_base[k] = 17'(inverse + 256);
       end
+      entry.inverse_ahead[k] = 21'((k + 5) * inverse + 256);
     end
     return entry;
   endfunction
@@ -176,11 +179,13 @@ module pred_core_decode
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       if (angular) begin
-        angle_base[k]   = rom.angle_base[k];
-        inverse_base[k] = rom.inverse_base[k];
+        angle_base[k]    = rom.angle_base[k];
+        inverse_base[k]  = rom.inverse_base[k];
+        inverse_ahead[k] = rom.inverse_ahead[k];
       end else begin
-        angle_base[k]   = '0;
-        inverse_base[k] = 17'd256;
+        angle_base[k]    = '0;
+        inverse_base[k]  = 17'd256;
+        inverse_ahead[k] = 21'd256;
       end
     end
   end

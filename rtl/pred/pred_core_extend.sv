@@ -4,7 +4,9 @@
 
 // Entry ref[-m] of the standard's extended main array is stored at
 // M[nMain + m], above the part of M that a negative angle never reads. Four
-// entries are built a cycle, which stays ahead of every beat's reads.
+// entries are built a cycle, which stays ahead of every beat's reads. The
+// side index is zero outside the extension, because the core ORs it into
+// the lane read indices.
 module pred_core_extend
   import pred_core_pkg::*;
 (
@@ -13,13 +15,14 @@ module pred_core_extend
   input  logic              accept,
   input  setup_t            setup_in,
   input  logic [3:0][16:0]  inverse_base_in,
+  input  logic [3:0][20:0]  inverse_ahead_in,
   output logic              active,
   output logic [3:0][6:0]   side_index,
   output logic              write,
   output logic [4:0]        group
 );
 
-  logic [3:0][20:0] projection;       // m * invAngle + 256
+  logic [3:0][20:0] projection;       // m * invAngle + 256 of the next group
   logic [14:0]      inverse;
   logic [3:0]       count;
   logic [4:0]       main_groups;
@@ -30,17 +33,21 @@ module pred_core_extend
   assign write = active;
   assign group = main_groups + 5'(count);
 
+  logic start;
+
+  assign start = accept && (setup_in.kind == KIND_ANGULAR) && setup_in.negative;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
     end else if (accept) begin
-      active <= (setup_in.kind == KIND_ANGULAR) && setup_in.negative;
+      active <= start;
     end else if (active && last) begin
       active <= 1'b0;
     end
   end
 
-  // S[Min(projection >> 9, nSide)], registered a cycle ahead of its read
+  // S[Min(projection >> 9, nSide)]
   function automatic logic [6:0] limited(input logic [20:0] value, input logic [6:0] length);
     logic [11:0] position;
     position = value[20:9];
@@ -50,14 +57,9 @@ module pred_core_extend
     return 7'(position) - 7'd1;
   endfunction
 
-  logic [3:0][20:0] projection_next;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      projection_next[k] = projection[k] + {4'd0, inverse, 2'b00};
-    end
-  end
-
+  // --------------------------------------------------------------- projections
+  // The projection register runs one group ahead of the side index, so the
+  // index of the next group is a compare of a register, not of a sum.
   always_ff @(posedge clk) begin
     if (accept) begin
       inverse     <= setup_in.inverse;
@@ -65,14 +67,28 @@ module pred_core_extend
       main_groups <= 5'((7'd1 << setup_in.log2_main) >> 2);
       side_length <= 7'd1 << setup_in.log2_side;
       for (int k = 0; k < 4; k++) begin
-        projection[k] <= 21'(inverse_base_in[k]);
-        side_index[k] <= limited(21'(inverse_base_in[k]), 7'd1 << setup_in.log2_side);
+        projection[k] <= inverse_ahead_in[k];
       end
     end else if (active) begin
       count <= count + 4'd1;
       for (int k = 0; k < 4; k++) begin
-        projection[k] <= projection_next[k];
-        side_index[k] <= limited(projection_next[k], side_length);
+        projection[k] <= projection[k] + {4'd0, inverse, 2'b00};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      side_index <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (start) begin
+          side_index[k] <= limited(21'(inverse_base_in[k]), 7'd1 << setup_in.log2_side);
+        end else if (active && !last) begin
+          side_index[k] <= limited(projection[k], side_length);
+        end else begin
+          side_index[k] <= '0;
+        end
       end
     end
   end

@@ -323,9 +323,6 @@ module pred_core_tb;
         job.accept_cycle = cycle;
         job.isolated     = (beats_outstanding == 0) && (out_queue.size() == 0);
         out_queue.push_back(job);
-        if (job.mode >= 81) begin
-          colum_queue.push_back(job);
-        end
         jobs_sent <= jobs_sent + 1;
         free = 1'b1;
         gap_left <= pick(0, job_gap);
@@ -389,6 +386,13 @@ module pred_core_tb;
       colum_data     <= x_fill ? 'x : '0;
     end else begin
       int beat;
+      // the co-located luma of a CCLM job is there from the cycle after its
+      // acceptance, as from the luma sequencer, which fetches it ahead
+      if (job_valid && job_ready) begin
+        if (job_list[jobs_sent].mode >= 81) begin
+          colum_queue.push_back(job_list[jobs_sent]);
+        end
+      end
       beat = colum_job_beat;
       if (colum_valid && colum_ready) begin
         beat++;
@@ -475,7 +479,7 @@ module pred_core_tb;
               if (latency > latency_max[kind]) begin
                 latency_max[kind] = latency;
               end
-              if (latency > 7) begin
+              if (latency > 8) begin
                 $error("job %0d mode %0d: first beat %0d cycles after start", job.index, job.mode, latency);
                 errors++;
               end
