@@ -12,4 +12,5 @@ Run    Commit    Stage reached   WNS (ps)   TNS (ns)    Hold  Overflow  DRC    C
 R01    5f91519   synthesis       n/a        n/a         n/a   n/a       n/a    211,649    first_synthesis.rst
 R02    07e7a0c   placement       -164.4     -57.3       n/a   n/a       n/a    171,697    first_placement.rst
 R03    cad91ba   placement       -149.7     -65.1       n/a   n/a       n/a    171,566    first_placement.rst
+R04    b58922f   placement       -146.6     -16.3       n/a   n/a       n/a    181,543    placement_repipeline.rst
 =====  ========  ==============  =========  ==========  ====  ========  =====  =========  ===========================
