@@ -667,6 +667,69 @@ module ilkley_cip_tb;
     generator = new(seed);
     back_pressure(0);
     run_segment(generator.load_cases("tests/cases/design_review.txt"));
+    run_segment(generator.load_cases("tests/cases/wide_angles.txt"));
+    test_transform_order(generator);
+  endtask
+
+  // The Cb port is held until chroma headers back up on the link, so that the
+  // coded Cb TB's header waits there before it is taken. The luma residual
+  // port is held until that TB waits beside luma TBs that came before it. The
+  // last grant went to luma, and the Cb TB is not cross-component, so the
+  // round robin must grant it first, and the transform returns residuals in
+  // grant order. The luma TBs therefore leave only after the Cb residual has
+  // drained into its loop, which has started the Cb output by then.
+  task automatic test_transform_order(tb_generator generator);
+    tb_segment segment;
+    tb_block   first_chroma;
+    tb_block   chroma;
+    tb_block   luma;
+
+    segment      = generator.load_cases("tests/cases/transform_order.txt");
+    first_chroma = null;
+    chroma       = null;
+    luma         = null;
+    foreach (segment.blocks[i]) begin
+      if (first_chroma == null && segment.blocks[i].comp != 0) begin
+        first_chroma = segment.blocks[i];
+      end
+      if (chroma == null && segment.blocks[i].comp == 0) begin
+        luma = segment.blocks[i];
+      end
+      if (chroma == null && segment.blocks[i].comp == 1 && segment.blocks[i].coded) begin
+        chroma = segment.blocks[i];
+      end
+    end
+
+    configure(segment);
+    res_hold = 1;
+    cb_hold  = 1;
+    start_segment(segment);
+    wait_link(first_chroma, segment);
+    repeat (200) @(posedge core_clk);
+    cb_hold = 0;
+    wait_link(chroma, segment);
+    repeat (300) @(posedge core_clk);
+    res_hold = 0;
+    wait_segment(segment_budget(segment));
+    report_segment(segment);
+
+    $display("transform order: %s first beat at cycle %0d, %s last residual at cycle %0d",
+             chroma.describe(), chroma.out_first, luma.describe(), luma.out_last);
+    if (luma.out_last < chroma.out_first) begin
+      tb_error($sformatf("%s left before %s started, so the round robin granted luma twice in a row",
+                         luma.describe(), chroma.describe()));
+    end
+  endtask
+
+  task automatic wait_link(tb_block block, tb_segment segment);
+    longint start;
+    start = cycle;
+    while (block.link_first < 0 && cycle - start < 3000) begin
+      @(posedge core_clk);
+    end
+    if (block.link_first < 0) begin
+      tb_error($sformatf("%s: the link did not take %s while ports were held", segment.name, block.describe()));
+    end
   endtask
 
   // ------------------------------------------------------------ CCLM everywhere

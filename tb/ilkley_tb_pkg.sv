@@ -287,6 +287,10 @@ package ilkley_tb_pkg;
   int luma_latency;
   int recon_delay;
 
+  // luma residual and Cb ports held off by a test
+  bit res_hold;
+  bit cb_hold;
+
   // loop bounds seen
   int bound_16_checked;
   int bound_16_worst;
@@ -325,6 +329,8 @@ package ilkley_tb_pkg;
     ahb_gap_percent      = 0;
     luma_latency         = 8;
     recon_delay          = 8;
+    res_hold             = 0;
+    cb_hold              = 0;
     bound_16_checked     = 0;
     bound_16_worst       = 0;
     bound_15_checked     = 0;
@@ -374,6 +380,7 @@ package ilkley_tb_pkg;
     int p_coded_c;
     int p_reserved;
     int act_count;
+    int coef_style;
 
     function new(longint unsigned seed);
       rng        = new(seed);
@@ -386,6 +393,7 @@ package ilkley_tb_pkg;
       p_coded_c  = 55;
       p_reserved = 0;
       act_count  = 0;
+      coef_style = NONE;
     endfunction
 
     // ------------------------------------------------------------ picture
@@ -445,12 +453,14 @@ package ilkley_tb_pkg;
     // ------------------------------------------------------------ case files
     // A "picture W H CTU128" line, then one "cu" line per coding unit in decoding
     // order: tree x y w h luma_mode chroma_mode act coded_y coded_cb coded_cr
-    // joint_mode joint_sign wait_idle.
+    // joint_mode joint_sign wait_idle, and optionally the coefficient style of
+    // fill_coefficients.
     function tb_segment load_cases(string path);
       int      file;
       string   line;
       string   word;
       int      fields[14];
+      int      style;
       int      count;
       tb_block first;
 
@@ -475,7 +485,12 @@ package ilkley_tb_pkg;
           if (count != 15) begin
             $fatal(1, "%s: malformed line %s", path, line);
           end
+          count = $sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d", word, fields[0], fields[1],
+                          fields[2], fields[3], fields[4], fields[5], fields[6], fields[7], fields[8], fields[9],
+                          fields[10], fields[11], fields[12], fields[13], style);
+          coef_style = (count == 16) ? style : NONE;
           case_unit(fields);
+          coef_style = NONE;
         end
       end
       $fclose(file);
@@ -900,7 +915,8 @@ package ilkley_tb_pkg;
       region_w = (b.w > 32) ? 32 : b.w;
       region_h = (b.h > 32) ? 32 : b.h;
       count    = region_w * region_h;
-      style    = (recipe == RECIPE_RANDOM || recipe == RECIPE_ISOLATED || recipe == RECIPE_ACT_FLAGS)
+      style    = (coef_style != NONE) ? coef_style
+               : (recipe == RECIPE_RANDOM || recipe == RECIPE_ISOLATED || recipe == RECIPE_ACT_FLAGS)
                  ? rng.range(0, 4) : 1;
       b.coef.delete();
       for (int col = 0; col < region_w; col++) begin

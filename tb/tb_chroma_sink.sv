@@ -59,7 +59,9 @@ module tb_chroma_sink #(
 
   // A dependent TB starts within 14 cycles of the last reconstructed sample, 15 at
   // this port. Both planes share the predictor, so the bound is checked where the
-  // TB and every chroma TB of either plane around it need neither residual nor luma.
+  // TB and every chroma TB of either plane around it need neither residual nor luma,
+  // and where the other plane's TBs around it are 4x4, which hold the predictor for
+  // no more than the four cycles that the bound allows for.
   function automatic void check_chain(tb_block block);
     tb_block previous;
     if (block_index == 0) begin
@@ -74,6 +76,9 @@ module tb_chroma_sink #(
     end
     for (int i = previous.index + 1; i <= block.index + 2 && i < seg.blocks.size(); i++) begin
       if (seg.blocks[i].comp != 0 && !needs_nothing(seg.blocks[i])) begin
+        return;
+      end
+      if (seg.blocks[i].comp != 0 && seg.blocks[i].comp != PLANE && seg.blocks[i].w * seg.blocks[i].h > 16) begin
         return;
       end
     end
@@ -152,7 +157,7 @@ module tb_chroma_sink #(
       if (!ready) begin
         ready_low = cycle;
       end
-      ready <= (chroma_ready_percent >= 100) || chroma_random.chance(chroma_ready_percent);
+      ready <= !(PLANE == 1 && cb_hold) && ((chroma_ready_percent >= 100) || chroma_random.chance(chroma_ready_percent));
     end
   end
 

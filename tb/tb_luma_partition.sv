@@ -245,7 +245,7 @@ module tb_luma_partition (
       if (!luma_res_ready) begin
         res_ready_low = cycle;
       end
-      luma_res_ready <= (res_ready_percent >= 100) || luma_random.chance(res_ready_percent);
+      luma_res_ready <= !res_hold && ((res_ready_percent >= 100) || luma_random.chance(res_ready_percent));
 
       // request
       if (luma_req_valid && luma_req_ready) begin
