@@ -375,7 +375,11 @@ if {$::env(CHECK_STAGE) eq "place"} {
       }
       lappend lengths $length
     }
-    if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 2} {
+    # The stitcher keeps a flop beside the one it feeds, so chains may differ
+    # by a few flops; a spread over 0.5% of the longest chain is a fault.
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set spread_limit [expr {max(2, int(0.005 * $longest))}]
+    if {$longest - [tcl::mathfunc::min {*}$lengths] > $spread_limit} {
       fail "$clock chains are not balanced: [join $lengths { }]"
     }
     puts "$clock chains: [join $lengths { }]"
