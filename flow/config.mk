@@ -21,7 +21,14 @@ export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 
 # DFFHQx4 and the negative-edge flops have no scan twin, and the platform's
 # list is kept beside them. The platform sets this list, so it is overridden.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*
+# Clock gates may be sized, though not to the wide DC variants.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*DC_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
+
+# Setup is repaired at the slow corner and hold at the fast one. The SRAMs
+# have one view, which serves both.
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # ------------------------------------------------------------------ synthesis
 
@@ -78,3 +85,38 @@ export GPL_ROUTABILITY_DRIVEN = 1
 
 # eight core chains and one fabric chain, as the scan ports number them
 export SCAN_CHAINS           = core_clk:8 fabric_clk:1
+
+# ------------------------------------------------------------------ clock tree
+
+# core_clk is carried from its pin to the middle of the die by a trunk of
+# buffers every CLOCK_TRUNK_SPACING um, and the tree is built from there.
+export PRE_CTS_TCL           = $(FLOW_ROOT)/flow/cts.tcl
+export CLOCK_TRUNK_PORT      = core_clk
+export CLOCK_TRUNK_CELL      = BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_SPACING   = 150
+export CLOCK_TRUNK_LAYERS    = M6-M7
+export CTS_BUF_LIST          = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+
+# outputs that stitching left on a flop get this buffer
+export OUTPUT_BUFFER_CELL    = BUFx4_ASAP7_75t_R
+
+# Port budgets follow the tree, so the constraints are read again after it
+# and repair runs then, in the hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL          = $(FLOW_ROOT)/flow/post_cts.tcl
+export CONSTRAINTS_SDC       = $(FLOW_ROOT)/flow/constraints/ilkley_cip.sdc
+
+# The margin covers the hold that timing of the whole chip loses against
+# the block alone (4 to 6 ps) and the SRAMs' single view.
+export SETUP_SLACK_MARGIN    = 0
+export HOLD_SLACK_MARGIN     = 10
+
+# ------------------------------------------------------------------ routing
+
+# Signals route on M2 to M7, since M8 and M9 belong to the chip's grid. A
+# quarter of each layer is kept back from global routing, as the platform
+# does at the floorplan.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_ROOT)/flow/route.tcl
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export ROUTING_LAYER_ADJUSTMENT = 0.25

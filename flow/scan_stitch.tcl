@@ -264,11 +264,50 @@ close $report
 # ------------------------------------------------------------------ scan ports
 
 # Each chain's ports move beside its first and last flop on the south edge.
-set die_y0 [expr {double([[$block getDieArea] yMin]) / $dbu}]
+# The other south pins are placed by then, so a port steps along the edge
+# to the nearest position at least three tracks from any of them.
+set die_y0    [expr {double([[$block getDieArea] yMin]) / $dbu}]
+set pin_layer [[ord::get_db_tech] findLayer $::env(IO_PLACER_V)]
+set clearance [expr {3.0 * [$pin_layer getPitchX] / $dbu}]
+
+proc south_pin_x {block dbu die_y0 skip} {
+  set taken {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] eq $skip} continue
+    foreach pin [$bterm getBPins] {
+      set box [$pin getBBox]
+      if {[$box yMin] <= round($die_y0 * $dbu)} {
+        lappend taken [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+      }
+    }
+  }
+  return $taken
+}
+
+proc free_x {x taken clearance} {
+  for {set step 0} {$step < 2000} {incr step} {
+    foreach candidate [list [expr {$x + $step * $clearance}] [expr {$x - $step * $clearance}]] {
+      set clear 1
+      foreach other $taken {
+        if {abs($candidate - $other) < $clearance} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $candidate
+      }
+    }
+  }
+  error "no free south pin position near $x"
+}
+
 foreach chain $chains {
   lassign $chain root index order
   foreach {port inst} [list scan_in\[$index\] [lindex $order 0] scan_out\[$index\] [lindex $order end]] {
-    set x [expr {double([lindex [centre $inst] 0]) / $dbu}]
+    set x     [expr {double([lindex [centre $inst] 0]) / $dbu}]
+    set taken [south_pin_x $block $dbu $die_y0 $port]
+    set x     [free_x $x $taken $clearance]
     place_pin -pin_name $port -layer $::env(IO_PLACER_V) -location [list $x $die_y0] -force_to_die_boundary
   }
 }

@@ -1,0 +1,49 @@
+# ============================================================================
+# shift_hold.tcl : hold repair under the scan shift constraints
+# ============================================================================
+
+# In shift mode the tester drives core_rst_n like any other input, so the
+# removal check at the reset synchronizer holds in that mode alone, and the
+# layout constraints leave it out. This runs in a session of its own,
+# because constraints read over others keep the earlier exceptions and case
+# analysis. It reads SHIFT_HOLD_DB and writes SHIFT_HOLD_RESULT.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(SHIFT_HOLD_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set ::clock_tree_built 1
+set ::env(SDC_MODE) shift
+read_sdc $::env(CONSTRAINTS_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# The later repairs run under the layout constraints, which see no purpose
+# in these cells, so they are kept.
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr added
+  }
+}
+utl::report "Timing: $added hold cells for shift mode, kept"
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+report_worst_slack -min
+
+write_db $::env(SHIFT_HOLD_RESULT)
