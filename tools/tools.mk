@@ -9,6 +9,11 @@
 #   make synth          gatesyn netlist and cells by unit
 #   make floorplan      layout flow to the floorplan (laypnr)
 #   make place          layout flow through detailed placement
+#   make cts            clock tree, timing repair after it
+#   make global-route   global routing with its repair
+#   make route          detailed routing and filler cells
+#   make final          extraction, final DEF and GDS in build/views
+#   make stage-report   setup at SS and hold at FF of STAGE
 #   make place-checks   constraints, macros, supplies, floorplan and scan
 #   make place-timing   setup timing by unit, functional mode, slow corner
 #   make equivalence    eqcheck of the placed netlist against the RTL
@@ -79,7 +84,7 @@ $(SYNTH_DIR)/ilkley_cip.v: $(STAMPS)/synth.sha
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
          DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(LAYOUT_DIR) FLOW_ROOT=$(FLOW_ROOT) \
          SYNTH_NETLIST=$(SYNTH_DIR)/ilkley_cip.v OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) \
-         SKIP_REPORT_METRICS=1
+         SKIP_REPORT_METRICS=1 POST_DETAIL_ROUTE_TCL=$(FLOW_ROOT)/tools/clock_even.tcl
 
 # $(call stage,NAME,UPSTREAM,HOOKS): run the flow's step NAME when the
 # content of its upstream result, its hooks or the settings changes. The flow
@@ -129,6 +134,77 @@ $(VIEWS)/%.def: $(RESULTS)/%.odb
 .PHONY: floorplan place
 floorplan: $(RESULTS)/2_floorplan.odb $(VIEWS)/2_floorplan.def
 place: $(RESULTS)/3_place.odb $(VIEWS)/3_place.def
+
+# ==================================================================== clock tree, routing, GDS
+
+# After the tree the flow reads the constraints' own text with the tree
+# marked built, since the port budgets count from its mean arrival. Each
+# stage's own constraints file is replaced by that.
+define built_sdc
+	{ echo 'set ::clock_tree_built 1'; echo 'source $(SDC)'; } > $(RESULTS)/$(1).sdc
+endef
+
+$(eval $(call stage,4_1_cts,$(RESULTS)/3_place.odb,flow/cts.tcl flow/post_cts.tcl))
+
+# hold under the shift constraints, in a session of its own
+$(STAMPS)/4_cts.sha: $(RESULTS)/4_1_cts.odb FORCE
+	$(call content,$@,$(RESULTS)/4_1_cts.odb flow/shift_hold.tcl flow/config.mk flow/constraints/ilkley_cip.sdc)
+$(RESULTS)/4_cts.odb: $(STAMPS)/4_cts.sha
+	rm -f $@
+	$(RUN) SHIFT_HOLD_DB=$(RESULTS)/4_1_cts.odb SHIFT_HOLD_RESULT=$@ \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold > /dev/null
+	@test -f $@
+	$(call built_sdc,4_cts)
+
+$(eval $(call stage,5_1_grt,$(RESULTS)/4_cts.odb,flow/route.tcl))
+$(eval $(call stage,5_2_route,$(RESULTS)/5_1_grt.odb,tools/clock_even.tcl))
+$(eval $(call stage,5_3_fillcell,$(RESULTS)/5_2_route.odb,))
+$(RESULTS)/5_1_grt.sdc: $(RESULTS)/5_1_grt.odb
+	$(call built_sdc,5_1_grt)
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.sdc
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_3_fillcell.odb
+	$(ORFS) do-5_route do-5_route.sdc
+
+# metal fill (none on this platform), the final report with extraction,
+# then the GDS merged by KLayout in the flow's own folder, whose DEF it reads
+$(eval $(call stage,6_1_fill,$(RESULTS)/5_route.odb,))
+$(RESULTS)/6_1_fill.odb: $(RESULTS)/5_route.odb
+$(STAMPS)/6_report.sha: $(RESULTS)/6_1_fill.odb FORCE
+	$(call content,$@,$(RESULTS)/6_1_fill.odb flow/config.mk flow/constraints/ilkley_cip.sdc)
+$(RESULTS)/6_final.odb: $(STAMPS)/6_report.sha
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+$(VIEWS)/6_final.def: $(RESULTS)/6_final.odb
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(VIEWS)/
+$(VIEWS)/6_final.gds: $(RESULTS)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+.PHONY: cts global-route route final
+cts: $(RESULTS)/4_cts.odb $(VIEWS)/4_cts.def
+global-route: $(RESULTS)/5_1_grt.odb $(VIEWS)/5_1_grt.def
+route: $(RESULTS)/5_route.odb $(VIEWS)/5_route.def
+final: cts global-route route $(VIEWS)/6_final.def $(VIEWS)/6_final.gds
+
+# Setup at SS and hold at FF of one stage (STAGE, after the tree unless
+# STAGE_TREE=0) in one mode (STAGE_MODE), appended to build/reports/stages.txt
+STAGE      ?= 6_final
+STAGE_TREE ?= 1
+STAGE_MODE ?= func
+
+# It reads the stage as it stands and builds nothing.
+.PHONY: stage-report
+stage-report:
+	@test -f $(RESULTS)/$(STAGE).odb || { echo "no $(STAGE).odb in $(RESULTS)"; exit 1; }
+	@mkdir -p $(REPORTS)
+	$(foreach corner,SS FF,$(RUN) SDC_MODE=$(STAGE_MODE) STAGE_DB=$(RESULTS)/$(STAGE).odb STAGE_CORNER=$(corner) STAGE_TREE=$(STAGE_TREE) \
+	  STAGE_SPEF=$(RESULTS)/$(STAGE).spef STAGE_REPORT=$(REPORTS)/stages.txt \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/stage_report.tcl RUN_LOG_NAME_STEM=stage_$(STAGE)_$(STAGE_MODE)_$(corner) > /dev/null &&) true
+	@tail -2 $(REPORTS)/stages.txt
 
 # ==================================================================== checks
 
