@@ -166,15 +166,13 @@ module pred_core
   logic [3:0][6:0]  extend_index;
   logic             extend_write;
   logic [4:0]       extend_group;
-  logic             pick_cycle;
-  lane_read_t [3:0] pick_read;
 
   // Each source holds its indices at zero while it does not read, so the
   // sources merge by OR and the wide bank selects wait on no multiplexer.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      read[k]            = idx_read[k] | pick_read[k];
-      read[k].side_index = idx_read[k].side_index | pick_read[k].side_index | extend_index[k];
+      read[k]            = idx_read[k];
+      read[k].side_index = idx_read[k].side_index | extend_index[k];
     end
   end
 
@@ -211,8 +209,9 @@ module pred_core
   );
 
   pred_core_dc u_dc (
-    .clk         (core_clk),
+    .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .start       (accept && setup_in.kind == KIND_DC),
     .tag_in      (new_tag),
     .log2_width  (log2_width),
@@ -236,10 +235,8 @@ module pred_core
     .picks_in         (picks_in),
     .no_neighbours_in (no_neighbours_in),
     .tag_in           (new_tag),
-    .pick_cycle       (pick_cycle),
-    .pick_read        (pick_read),
-    .pick_first       (first),
-    .pick_side        (side),
+    .main_bank        (main_bank),
+    .side_bank        (side_bank),
     .cclm_valid       (cclm_valid),
     .cclm_ready       (cclm_ready),
     .cclm_luma_top    (cclm_luma_top),
@@ -342,6 +339,12 @@ module pred_core
   assign const_two    = job_const[beat_two.tag];
   assign const_mid    = job_const[beat_mid.tag];
 
+  // A DC job's value is written in the cycle its first beat reaches the third
+  // arithmetic stage, so that stage takes it from the writer.
+  logic [9:0] dc_mid;
+
+  assign dc_mid = (dc_write && dc_tag == beat_mid.tag) ? dc_result : dc_value[beat_mid.tag];
+
   for (genvar k = 0; k < 4; k++) begin : g_lane
     pred_core_lane u_lane (
       .clk             (pipe_clk),
@@ -353,6 +356,7 @@ module pred_core
       .top_right       (const_select.top_right),
       .bottom_left     (const_select.bottom_left),
       .beat_one        (beat_one),
+      .beat_two        (beat_two),
       .log2_width_one  (const_one.log2_width),
       .log2_height_one (const_one.log2_height),
       .corner_one      (const_one.corner),
@@ -362,9 +366,9 @@ module pred_core
       .log2_width_mid  (const_mid.log2_width),
       .log2_height_mid (const_mid.log2_height),
       .slope           (slope[beat_mid.tag]),
+      .shift           (shift[beat_mid.tag]),
+      .dc              (dc_mid),
       .beat_three      (beat_three),
-      .dc              (dc_value[beat_three.tag]),
-      .shift           (shift[beat_three.tag]),
       .offset          (offset[beat_three.tag]),
       .offset_scaled   (offset_scaled[beat_three.tag]),
       .sample          (pred_data[10 * k +: 10])

@@ -12,11 +12,9 @@ module pred_core_cclm
   input  pick_t [3:0]        picks_in,
   input  logic               no_neighbours_in,
   input  logic               tag_in,
-  // chroma picks, read through the lane ports in the cycle after the start
-  output logic               pick_cycle,
-  output lane_read_t [3:0]   pick_read,
-  input  logic [3:0][9:0]    pick_first,
-  input  logic [3:0][9:0]    pick_side,
+  // captured chroma references
+  input  logic [9:0]         main_bank [129],
+  input  logic [9:0]         side_bank [129],
   // luma neighbours
   input  logic               cclm_valid,
   output logic               cclm_ready,
@@ -51,28 +49,8 @@ module pred_core_cclm
   pick_t [3:0] picks;
   logic        no_neighbours;
   logic        wait_luma;
-  logic [3:0]  stage;
-
-  logic [3:0][6:0] position;
-
-  // positions of the job being accepted
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      position[k] = '0;
-      for (int p = 0; p < 4; p++) begin
-        for (int q = 1; q <= 32; q++) begin
-          for (int pair = 0; pair < 2; pair++) begin
-            for (int top = 0; top < 2; top++) begin
-              if (slot_reads(k, p, q, top[0], pair[0]) && picks_in[k].pair == pair[0] && picks_in[k].top == top[0]
-                  && picks_in[k].pattern == 2'(p) && picks_in[k].q == 6'(q)) begin
-                position[k] = 7'((q >> 1) + p * q);
-              end
-            end
-          end
-        end
-      end
-    end
-  end
+  logic        pick_cycle;
+  logic [4:0]  stage;
 
   // --------------------------------------------------------------- control
   always_ff @(posedge clk) begin
@@ -83,7 +61,7 @@ module pred_core_cclm
       stage      <= '0;
     end else begin
       pick_cycle <= accept;
-      stage      <= {stage[2:0], cclm_ready};
+      stage      <= {stage[3:0], cclm_ready};
       if (accept) begin
         wait_luma <= 1'b1;
         go        <= 1'b0;
@@ -95,9 +73,11 @@ module pred_core_cclm
   end
 
   assign cclm_ready   = wait_luma && cclm_valid;
-  assign busy         = pick_cycle | wait_luma | (stage != '0);
-  assign write_slope  = stage[2];
-  assign write_offset = stage[3];
+  // The offset stage holds its own operands, so the next job may start
+  // while it runs.
+  assign busy         = pick_cycle | wait_luma | (stage[3:0] != '0);
+  assign write_slope  = stage[3];
+  assign write_offset = stage[4];
 
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -107,22 +87,36 @@ module pred_core_cclm
     end
   end
 
-  // --------------------------------------------------------------- chroma picks
-  // Above samples are M[1 + position], left samples S[1 + position]. The read
-  // indices are registered with the job, so the pick cycle is a plain read.
-  // They are zero in every other cycle, because the core ORs them into the
-  // lane read indices.
-  always_ff @(posedge clk) begin
-    if (!rst_n || !accept) begin
-      pick_read <= '0;
-    end else begin
-      for (int k = 0; k < 4; k++) begin
-        logic [7:0] main_index;
-        main_index              = 8'(position[k]) + 8'd1;
-        pick_read[k].even_index <= 7'((main_index + 8'd1) >> 1);
-        pick_read[k].odd_index  <= 6'(main_index >> 1);
-        pick_read[k].first_odd  <= main_index[0];
-        pick_read[k].side_index <= position[k];
+  // --------------------------------------------------------------- picks
+  // Above samples are M[1 + position], left samples S[1 + position]. Each
+  // slot decodes its few positions from the registered picks and ORs the
+  // matching samples, so no priority chain or wide index select is built.
+  logic [3:0][9:0] chroma_pick;
+  logic [3:0][9:0] luma_pick;
+
+  always_comb begin
+    logic [9:0] match;
+    int         position;
+    for (int k = 0; k < 4; k++) begin
+      chroma_pick[k] = '0;
+      luma_pick[k]   = '0;
+      for (int p = 0; p < 4; p++) begin
+        for (int q = 1; q <= 32; q++) begin
+          for (int pair = 0; pair < 2; pair++) begin
+            for (int top = 0; top < 2; top++) begin
+              match    = {10{slot_reads(k, p, q, top[0], pair[0]) && picks[k].pair == pair[0]
+                             && picks[k].top == top[0] && picks[k].pattern == 2'(p) && picks[k].q == 6'(q)}};
+              position = (q >> 1) + p * q;
+              if (top[0]) begin
+                chroma_pick[k] = chroma_pick[k] | (match & main_bank[position + 1]);
+                luma_pick[k]   = luma_pick[k] | (match & cclm_luma_top[position]);
+              end else begin
+                chroma_pick[k] = chroma_pick[k] | (match & side_bank[position + 1]);
+                luma_pick[k]   = luma_pick[k] | (match & cclm_luma_left[position]);
+              end
+            end
+          end
+        end
       end
     end
   end
@@ -132,34 +126,8 @@ module pred_core_cclm
 
   always_ff @(posedge clk) begin
     if (pick_cycle) begin
-      for (int k = 0; k < 4; k++) begin
-        chroma[k] <= picks[k].top ? pick_first[k] : pick_side[k];
-      end
+      chroma <= chroma_pick;
     end
-  end
-
-  // --------------------------------------------------------------- luma picks
-  logic [3:0][9:0] luma_pick;
-
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      luma_pick[k] = '0;
-      for (int p = 0; p < 4; p++) begin
-        for (int q = 1; q <= 32; q++) begin
-          for (int pair = 0; pair < 2; pair++) begin
-            for (int top = 0; top < 2; top++) begin
-              if (slot_reads(k, p, q, top[0], pair[0]) && picks[k].pair == pair[0] && picks[k].top == top[0]
-                  && picks[k].pattern == 2'(p) && picks[k].q == 6'(q)) begin
-                luma_pick[k] = top[0] ? cclm_luma_top[(q >> 1) + p * q] : cclm_luma_left[(q >> 1) + p * q];
-              end
-            end
-          end
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (cclm_ready) begin
       luma <= luma_pick;
     end
@@ -168,10 +136,6 @@ module pred_core_cclm
   // --------------------------------------------------------------- minimum and maximum
   // Every comparison of the four swaps is taken from one table of pairwise
   // results, so the swaps resolve in parallel.
-  logic [9:0] min_luma;
-  logic [9:0] max_luma;
-  logic [9:0] min_chroma;
-  logic [9:0] max_chroma;
   logic [1:0] min0;
   logic [1:0] min1;
   logic [1:0] max0;
@@ -215,8 +179,8 @@ module pred_core_cclm
     end
   end
 
-  // The six pair sums are formed beside the comparisons, and the swaps only
-  // choose among them.
+  // The six pair sums are registered beside the swap result, and the next
+  // stage only selects among them.
   function automatic logic [1:0] pair_index(input logic [1:0] first_slot, input logic [1:0] second_slot);
     logic [1:0] low;
     logic [1:0] high;
@@ -231,39 +195,72 @@ module pred_core_cclm
   endfunction
 
   // pairs {0,1}, {0,2}, {0,3} and their complements {2,3}, {1,3}, {1,2}
-  logic [10:0] luma_pair   [6];
-  logic [10:0] chroma_pair [6];
+  function automatic logic [9:0] pair_mean(input logic [9:0] first_value, input logic [9:0] second_value);
+    logic [10:0] total;
+    total = 11'(first_value) + 11'(second_value) + 11'd1;
+    return total[10:1];
+  endfunction
 
-  always_comb begin
-    luma_pair[0]   = 11'(luma[0]) + 11'(luma[1]) + 11'd1;
-    luma_pair[1]   = 11'(luma[0]) + 11'(luma[2]) + 11'd1;
-    luma_pair[2]   = 11'(luma[0]) + 11'(luma[3]) + 11'd1;
-    luma_pair[3]   = 11'(luma[2]) + 11'(luma[3]) + 11'd1;
-    luma_pair[4]   = 11'(luma[1]) + 11'(luma[3]) + 11'd1;
-    luma_pair[5]   = 11'(luma[1]) + 11'(luma[2]) + 11'd1;
-    chroma_pair[0] = 11'(chroma[0]) + 11'(chroma[1]) + 11'd1;
-    chroma_pair[1] = 11'(chroma[0]) + 11'(chroma[2]) + 11'd1;
-    chroma_pair[2] = 11'(chroma[0]) + 11'(chroma[3]) + 11'd1;
-    chroma_pair[3] = 11'(chroma[2]) + 11'(chroma[3]) + 11'd1;
-    chroma_pair[4] = 11'(chroma[1]) + 11'(chroma[3]) + 11'd1;
-    chroma_pair[5] = 11'(chroma[1]) + 11'(chroma[2]) + 11'd1;
-  end
+  logic [9:0] luma_mean   [6];
+  logic [9:0] chroma_mean [6];
+  logic [5:0] min_select;
+  logic [5:0] max_select;
 
   always_ff @(posedge clk) begin
     if (stage[0]) begin
       logic [1:0] split;
       logic       min_has_zero;
-      int         min_pair;
-      int         max_pair;
       // the group holding slot 0 is {0, partner}; the other group is its complement
       min_has_zero = (min0 == 2'd0) || (min1 == 2'd0);
       split        = min_has_zero ? pair_index(min0, min1) : pair_index(max0, max1);
-      min_pair     = min_has_zero ? int'(split) : int'(split) + 3;
-      max_pair     = min_has_zero ? int'(split) + 3 : int'(split);
-      min_luma     <= luma_pair[min_pair][10:1];
-      max_luma     <= luma_pair[max_pair][10:1];
-      min_chroma   <= chroma_pair[min_pair][10:1];
-      max_chroma   <= chroma_pair[max_pair][10:1];
+      for (int i = 0; i < 3; i++) begin
+        min_select[i]     <= min_has_zero && split == 2'(i);
+        min_select[i + 3] <= !min_has_zero && split == 2'(i);
+        max_select[i]     <= !min_has_zero && split == 2'(i);
+        max_select[i + 3] <= min_has_zero && split == 2'(i);
+      end
+      luma_mean[0]   <= pair_mean(luma[0], luma[1]);
+      luma_mean[1]   <= pair_mean(luma[0], luma[2]);
+      luma_mean[2]   <= pair_mean(luma[0], luma[3]);
+      luma_mean[3]   <= pair_mean(luma[2], luma[3]);
+      luma_mean[4]   <= pair_mean(luma[1], luma[3]);
+      luma_mean[5]   <= pair_mean(luma[1], luma[2]);
+      chroma_mean[0] <= pair_mean(chroma[0], chroma[1]);
+      chroma_mean[1] <= pair_mean(chroma[0], chroma[2]);
+      chroma_mean[2] <= pair_mean(chroma[0], chroma[3]);
+      chroma_mean[3] <= pair_mean(chroma[2], chroma[3]);
+      chroma_mean[4] <= pair_mean(chroma[1], chroma[3]);
+      chroma_mean[5] <= pair_mean(chroma[1], chroma[2]);
+    end
+  end
+
+  // The selected means are subtracted in the same stage, since the select
+  // is only an OR of six.
+  logic [9:0]         luma_range;
+  logic signed [10:0] chroma_difference;
+  logic [9:0]         base_luma;
+  logic [9:0]         base_chroma;
+
+  always_ff @(posedge clk) begin
+    if (stage[1]) begin
+      logic [9:0] min_luma;
+      logic [9:0] max_luma;
+      logic [9:0] min_chroma;
+      logic [9:0] max_chroma;
+      min_luma   = '0;
+      max_luma   = '0;
+      min_chroma = '0;
+      max_chroma = '0;
+      for (int i = 0; i < 6; i++) begin
+        min_luma   = min_luma | ({10{min_select[i]}} & luma_mean[i]);
+        max_luma   = max_luma | ({10{max_select[i]}} & luma_mean[i]);
+        min_chroma = min_chroma | ({10{min_select[i]}} & chroma_mean[i]);
+        max_chroma = max_chroma | ({10{max_select[i]}} & chroma_mean[i]);
+      end
+      luma_range        <= max_luma - min_luma;
+      chroma_difference <= $signed({1'b0, max_chroma}) - $signed({1'b0, min_chroma});
+      base_luma         <= min_luma;
+      base_chroma       <= min_chroma;
     end
   end
 
@@ -279,51 +276,47 @@ module pred_core_cclm
     return result;
   endfunction
 
-  logic [9:0]         luma_range;
+  // The chroma difference is multiplied by every divisor beside the
+  // normalization, and the divisor table only selects the product.
   logic [3:0]         luma_log2;
   logic [3:0]         normalized;
-  logic signed [10:0] chroma_difference;
   logic [9:0]         chroma_magnitude;
-  logic [3:0]         divisor_next;
+  logic signed [15:0] product_next;
 
   always_comb begin
-    logic [13:0] scaled;
-    luma_range        = max_luma - min_luma;
-    chroma_difference = $signed({1'b0, max_chroma}) - $signed({1'b0, min_chroma});
-    chroma_magnitude  = chroma_difference[10] ? 10'(-chroma_difference) : chroma_difference[9:0];
-    luma_log2         = floor_log2(luma_range);
-    scaled            = {luma_range, 4'b0000} >> luma_log2;
-    normalized        = scaled[3:0];
+    logic [13:0]        scaled;
+    logic signed [15:0] multiple [8:15];
+    chroma_magnitude = chroma_difference[10] ? 10'(-chroma_difference) : chroma_difference[9:0];
+    luma_log2        = floor_log2(luma_range);
+    scaled           = {luma_range, 4'b0000} >> luma_log2;
+    normalized       = scaled[3:0];
+    for (int divisor = 8; divisor <= 15; divisor++) begin
+      multiple[divisor] = 16'(chroma_difference) * 16'(divisor);
+    end
     case (normalized)
-      4'd0:        divisor_next = 4'd8;
-      4'd1:        divisor_next = 4'd15;
-      4'd2:        divisor_next = 4'd14;
-      4'd3, 4'd4:  divisor_next = 4'd13;
-      4'd5, 4'd6:  divisor_next = 4'd12;
-      4'd7, 4'd8:  divisor_next = 4'd11;
-      4'd9, 4'd10: divisor_next = 4'd10;
-      4'd15:       divisor_next = 4'd8;
-      default:     divisor_next = 4'd9;
+      4'd0:        product_next = multiple[8];
+      4'd1:        product_next = multiple[15];
+      4'd2:        product_next = multiple[14];
+      4'd3, 4'd4:  product_next = multiple[13];
+      4'd5, 4'd6:  product_next = multiple[12];
+      4'd7, 4'd8:  product_next = multiple[11];
+      4'd9, 4'd10: product_next = multiple[10];
+      4'd15:       product_next = multiple[8];
+      default:     product_next = multiple[9];
     endcase
   end
 
   logic               flat;
-  logic signed [10:0] chroma_range;
-  logic [3:0]         divisor;
+  logic signed [15:0] product;
   logic [3:0]         range_log2;
   logic [3:0]         chroma_log2;
-  logic [9:0]         base_luma;
-  logic [9:0]         base_chroma;
 
   always_ff @(posedge clk) begin
-    if (stage[1]) begin
-      divisor      <= divisor_next;
-      flat         <= (luma_range == '0);
-      chroma_range <= chroma_difference;
-      range_log2   <= luma_log2 + 4'((normalized != '0) ? 1 : 0);
-      chroma_log2  <= (chroma_magnitude == '0) ? 4'd0 : floor_log2(chroma_magnitude) + 4'd1;
-      base_luma    <= min_luma;
-      base_chroma  <= min_chroma;
+    if (stage[2]) begin
+      product     <= product_next;
+      flat        <= (luma_range == '0);
+      range_log2  <= luma_log2 + 4'((normalized != '0) ? 1 : 0);
+      chroma_log2 <= (chroma_magnitude == '0) ? 4'd0 : floor_log2(chroma_magnitude) + 4'd1;
     end
   end
 
@@ -332,12 +325,10 @@ module pred_core_cclm
   logic [3:0]        shift_q;
 
   always_comb begin
-    logic signed [15:0] product;
     logic signed [15:0] rounding;
     logic signed [15:0] rounded;
     logic signed [5:0]  exponent;
 
-    product  = 16'(chroma_range) * $signed({12'd0, divisor});
     rounding = $signed(16'((17'd1 << chroma_log2) >> 1));
     rounded  = (product + rounding) >>> chroma_log2;
     exponent = 6'sd3 + $signed({2'b00, range_log2}) - $signed({2'b00, chroma_log2});
@@ -355,7 +346,7 @@ module pred_core_cclm
   end
 
   always_ff @(posedge clk) begin
-    if (stage[2]) begin
+    if (stage[3]) begin
       slope_q <= slope;
       shift_q <= shift;
     end

@@ -20,6 +20,7 @@ module pred_core_lane
   input  logic [2:0]         log2_height_one,
   input  logic [9:0]         corner_one,
   // second arithmetic stage
+  input  beat_t              beat_two,
   input  logic [2:0]         log2_width_two,
   input  logic [2:0]         log2_height_two,
   // third arithmetic stage
@@ -27,10 +28,10 @@ module pred_core_lane
   input  logic [2:0]         log2_width_mid,
   input  logic [2:0]         log2_height_mid,
   input  logic signed [4:0]  slope,
+  input  logic [3:0]         shift,
+  input  logic [9:0]         dc,
   // filter stage
   input  beat_t              beat_three,
-  input  logic [9:0]         dc,
-  input  logic [3:0]         shift,
   input  logic [9:0]         offset,
   input  logic signed [14:0] offset_scaled,
   output logic [9:0]         sample
@@ -132,6 +133,8 @@ module pred_core_lane
   logic signed [10:0] side_mid;
   logic [2:0]         shift_a_mid;
   logic [9:0]         luma_mid;
+  logic [5:0]         remove_a_mid;
+  logic [5:0]         remove_b_mid;
 
   always_ff @(posedge clk) begin
     logic [25:0] sides_shifted;
@@ -163,19 +166,28 @@ module pred_core_lane
     side_mid    <= side_two;
     shift_a_mid <= shift_a_two;
     luma_mid    <= luma_two;
+
+    // PDPC terms that the filter removes, one-hot by shift
+    for (int amount = 0; amount < 6; amount++) begin
+      remove_a_mid[amount] <= beat_two.pdpc_a && !beat_two.zero_angle && shift_a_two == 3'(5 - amount);
+      remove_b_mid[amount] <= beat_two.pdpc_b && beat_two.shift_b == 3'(5 - amount);
+    end
   end
 
   // ==========================================================================
   // Third arithmetic stage
   // ==========================================================================
+  // The model shift and the shifts of the PDPC terms that the filter removes
+  // reach the filter stage one-hot, so that it decodes no shift.
   logic [9:0]         predicted_three;
   logic signed [14:0] cclm_three;
+  logic [15:0]        shift_three;
+  logic [9:0]         dc_three;
   logic signed [17:0] filter_three;
-  logic [2:0]         shift_a_three;
+  logic [5:0]         remove_a_three;
+  logic [5:0]         remove_b_three;
   logic               use_dc_three;
   logic               use_cclm_three;
-  logic               remove_a_three;
-  logic               remove_b_three;
 
   logic [9:0] planar_mid;
 
@@ -199,7 +211,11 @@ module pred_core_lane
       predicted_three <= angular_mid;
     end
 
-    cclm_three <= slope * $signed({5'd0, luma_mid});
+    cclm_three  <= slope * $signed({5'd0, luma_mid});
+    dc_three    <= dc;
+    for (int amount = 0; amount < 16; amount++) begin
+      shift_three[amount] <= (shift == 4'(amount));
+    end
 
     // constant part of the filter sum: weights times references, plus rounding
     toward_side    = weighted(12'(side_mid), shift_a_mid);
@@ -207,11 +223,10 @@ module pred_core_lane
     filter_three   <= 18'sd32
                     + (beat_mid.pdpc_a ? 18'(toward_side) : 18'sd0)
                     + (beat_mid.pdpc_b ? 18'(toward_top) : 18'sd0);
-    shift_a_three  <= shift_a_mid;
+    remove_a_three <= remove_a_mid;
+    remove_b_three <= remove_b_mid;
     use_dc_three   <= (beat_mid.kind == KIND_DC);
     use_cclm_three <= (beat_mid.kind == KIND_CCLM);
-    remove_a_three <= beat_mid.pdpc_a && !beat_mid.zero_angle && shift_a_mid < 3'd6;
-    remove_b_three <= beat_mid.pdpc_b && beat_mid.shift_b < 3'd6;
   end
 
   // ==========================================================================
@@ -227,21 +242,35 @@ module pred_core_lane
     return value[9:0];
   endfunction
 
+  // value << amount for the one amount selected, zero for none
+  function automatic logic signed [18:0] removed(input logic [9:0] value, input logic [5:0] select);
+    logic [18:0] result;
+    result = '0;
+    for (int amount = 0; amount < 6; amount++) begin
+      result = result | ({19{select[amount]}} & (19'(value) << amount));
+    end
+    return $signed(result);
+  endfunction
+
+  // cclm_three >>> amount for the one amount selected
+  function automatic logic signed [18:0] model_term(input logic signed [14:0] value, input logic [15:0] select);
+    logic [18:0] result;
+    result = '0;
+    for (int amount = 0; amount < 16; amount++) begin
+      result = result | ({19{select[amount]}} & 19'(19'(value) >>> amount));
+    end
+    return $signed(result);
+  endfunction
+
   always_ff @(posedge clk) begin
-    logic signed [18:0] predicted;
+    logic [9:0]         predicted;
     logic signed [18:0] accumulated;
     logic signed [18:0] model;
 
-    // the DC value is ready only for this stage
-    predicted   = $signed({9'd0, use_dc_three ? dc : predicted_three});
-    accumulated = (predicted <<< 6) + 19'(filter_three);
-    if (remove_a_three) begin
-      accumulated = accumulated - (predicted <<< (3'd5 - shift_a_three));
-    end
-    if (remove_b_three) begin
-      accumulated = accumulated - (predicted <<< (3'd5 - beat_three.shift_b));
-    end
-    model = (19'(cclm_three) >>> shift) + $signed({9'd0, offset}) - 19'(offset_scaled);
+    predicted   = use_dc_three ? dc_three : predicted_three;
+    accumulated = ($signed({9'd0, predicted}) <<< 6) + 19'(filter_three)
+                - removed(predicted, remove_a_three) - removed(predicted, remove_b_three);
+    model       = model_term(cclm_three, shift_three) + $signed({9'd0, offset}) - 19'(offset_scaled);
 
     if (use_cclm_three) begin
       sample <= clip_sample(model);
