@@ -293,7 +293,7 @@ if {$::env(CHECK_STAGE) eq "place"} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
         set out [$inst getFirstOutput]
         if {$out ne "NULL" && [$out getNet] ne "NULL"} {
           lappend found {*}[reached [$out getNet]]

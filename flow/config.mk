@@ -11,9 +11,11 @@ export PLATFORM         = asap7
 
 # ------------------------------------------------------------------ libraries
 
-# Slow corner, RVT with LVT beside it, as in synthesis.
+# Slow corner, RVT with LVT beside it, as in synthesis. SLVT joins them in
+# layout for the clock tree, whose insertion delay in LVT buffers was 394 ps
+# against the 350 ps target, and for repair, within the 25% SLVT ceiling.
 export CORNER           = WC
-export ASAP7_USE_VT     = RVT LVT
+export ASAP7_USE_VT     = RVT LVT SLVT
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                           $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
@@ -92,10 +94,10 @@ export SCAN_CHAINS           = core_clk:8 fabric_clk:1
 # buffers every CLOCK_TRUNK_SPACING um, and the tree is built from there.
 export PRE_CTS_TCL           = $(FLOW_ROOT)/flow/cts.tcl
 export CLOCK_TRUNK_PORT      = core_clk
-export CLOCK_TRUNK_CELL      = BUFx24_ASAP7_75t_L
+export CLOCK_TRUNK_CELL      = BUFx24_ASAP7_75t_SL
 export CLOCK_TRUNK_SPACING   = 150
 export CLOCK_TRUNK_LAYERS    = M6-M7
-export CTS_BUF_LIST          = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CTS_BUF_LIST          = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 
 # outputs that stitching left on a flop get this buffer
 export OUTPUT_BUFFER_CELL    = BUFx4_ASAP7_75t_R
