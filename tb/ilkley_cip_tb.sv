@@ -88,6 +88,7 @@ module ilkley_cip_tb;
   logic        hresp;
   logic [31:0] hrdata;
   logic [8:0]  scan_in = '0;
+  logic        test_mode = 1'b0;
   logic [8:0]  scan_out;
 
   initial begin
@@ -194,7 +195,7 @@ module ilkley_cip_tb;
     .hresp           (hresp),
     .hrdata          (hrdata),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (scan_in),
     .scan_out        (scan_out)
   );
@@ -269,6 +270,7 @@ module ilkley_cip_tb;
   tb_port_checks u_checks (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .coef_valid        (coef_valid),
     .coef_ready        (coef_ready),
     .coef_header       (coef_header),
@@ -668,6 +670,7 @@ module ilkley_cip_tb;
     back_pressure(0);
     run_segment(generator.load_cases("tests/cases/design_review.txt"));
     run_segment(generator.load_cases("tests/cases/wide_angles.txt"));
+    run_segment(generator.load_cases("tests/cases/tall_and_bottom.txt"));
     test_transform_order(generator);
   endtask
 
@@ -806,6 +809,43 @@ module ilkley_cip_tb;
       reg_expect(REG_CONFIG, 32'd0, 32'd1);
       core_reset();
       check_after_core_reset();
+    end
+    test_mode_reset(generator);
+  endtask
+
+  // Test mode takes the core reset past its two-stage synchronizer, so
+  // coef_ready rises two cycles sooner after the release. With scan shift off
+  // the block must still predict and reconstruct as in functional operation.
+  task automatic test_mode_reset(tb_generator generator);
+    int functional_cycles;
+    int bypass_cycles;
+
+    release_to_ready(functional_cycles);
+    check_after_core_reset();
+    test_mode = 1'b1;
+    release_to_ready(bypass_cycles);
+    $display("coef_ready rises %0d cycles after the core reset's release, %0d in test mode",
+             functional_cycles, bypass_cycles);
+    if (functional_cycles - bypass_cycles != 2) begin
+      tb_error($sformatf("coef_ready rises %0d cycles after the release in test mode and %0d in functional mode",
+                         bypass_cycles, functional_cycles));
+    end
+    check_after_core_reset();
+    back_pressure(20);
+    run_segment(random_segment(generator, "test mode, scan shift off", 64, 64, 0));
+    test_mode = 1'b0;
+    back_pressure(0);
+  endtask
+
+  // Core cycles from a core reset's release to the first cycle with coef_ready high.
+  task automatic release_to_ready(output int cycles);
+    @(posedge core_clk);
+    #0.3;
+    core_reset();
+    cycles = 0;
+    while (coef_ready !== 1'b1 && cycles < 20) begin
+      @(negedge core_clk);
+      cycles++;
     end
   endtask
 

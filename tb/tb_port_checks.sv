@@ -5,6 +5,7 @@
 module tb_port_checks (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        coef_valid,
   input  logic        coef_ready,
@@ -87,8 +88,9 @@ module tb_port_checks (
       cycles_since_release <= cycles_since_release + 1;
     end
 
-    // still low through the first cycle after the release
-    if (rst_n && cycles_since_release < 2 && block_outputs() !== 1'b0) begin
+    // Still low through the first cycle after the release. Test mode bypasses
+    // the reset synchronizer, so there the outputs may rise in that cycle.
+    if (rst_n && !test_mode && cycles_since_release < 2 && block_outputs() !== 1'b0) begin
       tb_error("ready/valid outputs high in the first cycle after the core reset");
     end
 
