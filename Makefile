@@ -11,7 +11,7 @@ include tools/checks.mk
 CONFIG   = signoff/ilkley_cip.toml
 SIGNOFF ?= signoff
 
-.PHONY: all bench early ci signoff clean picture
+.PHONY: all bench early ci signoff own-checks clean picture
 all: place
 
 # ------------------------------------------------------------------ function
@@ -30,8 +30,27 @@ ci: bench ci-place early
 
 # ------------------------------------------------------------------ sign-off
 
-signoff: place
-	$(SIGNOFF) run $(CONFIG)
+# Every result from the checkout to the GDS, the sign-off command on it, and
+# the project's own checks. An own check's miss fails the target unless
+# signoff/pending lists it under the check's name.
+OWN_CHECKS = xcheck scan-check-final clock-report final-checks
+
+signoff: final
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/$$check.log 2>&1; then \
+	    echo "own check $$check: pass"; \
+	  elif grep -q "^$$check " signoff/pending; then \
+	    echo "own check $$check: miss, listed in signoff/pending"; \
+	  else \
+	    echo "own check $$check: miss, not listed (see $(BUILD)/$$check.log)"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*
