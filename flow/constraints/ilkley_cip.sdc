@@ -76,6 +76,20 @@ source /opt/signoff/sdc.tcl
 set core_outside   [at_mean_arrival core_clk]
 set fabric_outside [at_mean_arrival fabric_clk]
 
+# With no tree yet, a budget on the real clock would lose the tree's whole
+# estimated depth at every output. Synthesis may time the budgets from
+# virtual clocks of the same periods instead (SDC_PORT_CLOCK = virtual),
+# which count from the registers' edge, as the budgets do.
+set tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+if {!$tree_built && [info exists ::env(SDC_PORT_CLOCK)] && $::env(SDC_PORT_CLOCK) eq "virtual"} {
+  create_clock -name core_ports   -period $core_period
+  create_clock -name fabric_ports -period $fabric_period
+  set_clock_uncertainty -setup 30 [get_clocks core_ports]
+  set_clock_uncertainty -setup 75 [get_clocks fabric_ports]
+  set core_outside   [list -clock core_ports]
+  set fabric_outside [list -clock fabric_ports]
+}
+
 # Shift mode gives every port a fifth of the period.
 set core_shift   [expr {0.2 * $core_period}]
 set fabric_shift [expr {0.2 * $fabric_period}]
