@@ -54,7 +54,13 @@ set_design_rules -same_polarity
 
 # Functional timing: the scan enable's buffer tree is left to layout.
 set ::env(SDC_MODE) func
+set ::env(SDC_PORT_CLOCK) virtual
 read_sdc -read_dir /opt/signoff $::env(FLOW_ROOT)/flow/constraints/ilkley_cip.sdc
+
+# gatesyn keeps no margin of its own, and placement added 100 to 150 ps of
+# wire to paths that it read as met. It aims 5% beyond the layout's derate.
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
 
 # ------------------------------------------------------------------ build
 
