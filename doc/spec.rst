@@ -89,6 +89,13 @@ per cycle. Row pass reads therefore keep pace with its outputs at every size.
 TBs of 4x4 and 8x8 are transposed in registers, which shortens the loop
 latency of small TBs.
 
+A pass of 8 points and more reduces its Booth products in three adder
+stages. A 4-point pass takes a short path of one stage, since its
+coefficients 64, 83 and 36 need only shifted copies of the inputs. A
+4-point pass waits while a longer transform is still in its first two
+stages, so that it never overtakes it. This costs at most two cycles when a
+4x4 TB follows a larger one.
+
 Transform schedule
 ------------------
 

@@ -66,37 +66,40 @@ module itx
   logic [3:0]             slot_written;
   logic [3:0]             slot_release;
   logic [7:0]             fills_done;
-  logic [7:0]             fills_done_next;
+  logic                   stage_release;
   logic                   desc_space;
   logic                   desc_push;
   itx_desc_t              desc;
   logic                   column_issue;
   itx_col_tag_t           column_tag;
   logic [31:0][15:0]      column_in;
-  logic [1:0][31:0][15:0] column_coef;
+  logic [1:0][31:0][11:0] column_coef;
   logic [1:0][1:0][11:0]  column_correction;
+  logic                   column_four_point_ready;
   logic                   column_busy;
 
   itx_col u_col (
-    .clk             (unit_clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .job_valid       (job_valid),
-    .job_ready       (job_ready),
-    .job_header      (job_header),
-    .job_data        (job_data),
-    .slot_free       (slot_free),
-    .slot_take       (slot_take),
-    .fills_done_next (fills_done_next),
-    .desc_space      (desc_space),
-    .desc_push       (desc_push),
-    .desc            (desc),
-    .pass_valid      (column_issue),
-    .pass_tag        (column_tag),
-    .pass_data       (column_in),
-    .pass_coef       (column_coef),
-    .pass_correction (column_correction),
-    .busy            (column_busy)
+    .clk                   (unit_clk),
+    .rst_n                 (rst_n),
+    .scan_en               (scan_en),
+    .job_valid             (job_valid),
+    .job_ready             (job_ready),
+    .job_header            (job_header),
+    .job_data              (job_data),
+    .slot_free             (slot_free),
+    .slot_take             (slot_take),
+    .fills_done            (fills_done),
+    .fill_release          (stage_release),
+    .desc_space            (desc_space),
+    .desc_push             (desc_push),
+    .desc                  (desc),
+    .pass_valid            (column_issue),
+    .pass_tag              (column_tag),
+    .pass_data             (column_in),
+    .pass_coef             (column_coef),
+    .pass_correction       (column_correction),
+    .pass_four_point_ready (column_four_point_ready),
+    .busy                  (column_busy)
   );
 
   logic             column_out_valid;
@@ -109,17 +112,19 @@ module itx
     .TAG_BITS       ($bits(itx_col_tag_t)),
     .INPUT_REGISTER (1'b0)
   ) u_column_pass (
-    .clk        (unit_clk),
-    .rst_n      (rst_n),
-    .in_valid   (column_issue),
-    .in_tag     (column_tag),
-    .in_data    (column_in),
-    .coef       (column_coef),
-    .correction (column_correction),
-    .out_valid  (column_out_valid),
-    .out_tag    (column_out_tag),
-    .out_data   (column_out),
-    .busy       (column_pass_busy)
+    .clk              (unit_clk),
+    .rst_n            (rst_n),
+    .in_valid         (column_issue),
+    .in_four_point    (column_tag.log2h_m2 == 3'd0),
+    .in_tag           (column_tag),
+    .in_data          (column_in),
+    .coef             (column_coef),
+    .correction       (column_correction),
+    .four_point_ready (column_four_point_ready),
+    .out_valid        (column_out_valid),
+    .out_tag          (column_out_tag),
+    .out_data         (column_out),
+    .busy             (column_pass_busy)
   );
 
   logic             stage_low_valid;
@@ -255,7 +260,7 @@ module itx
     .read_slot      (read_slot),
     .read_addr      (read_addr),
     .read_data      (read_data),
-    .fills_done     (fills_done),
+    .fill_release   (stage_release),
     .load_valid     (load_valid),
     .load_parity    (load_parity),
     .load_column    (load_column),
@@ -292,7 +297,6 @@ module itx
   // Row pass
   // ==========================================================================
 
-  logic                   stage_release;
   logic                   stage_release_parity;
   logic                   stage_read_parity;
   logic [1:0]             stage_read_row;
@@ -307,8 +311,9 @@ module itx
   itx_job_t               job_in;
   logic                   row_issue;
   itx_row_tag_t           row_tag;
-  logic [1:0][31:0][15:0] row_coef;
+  logic [1:0][31:0][11:0] row_coef;
   logic [1:0][1:0][11:0]  row_correction;
+  logic                   row_four_point_ready;
   logic                   row_busy;
 
   itx_stage u_stage (
@@ -338,30 +343,30 @@ module itx
   );
 
   itx_row u_row (
-    .clk                  (unit_clk),
-    .rst_n                (rst_n),
-    .item_valid           (item_valid),
-    .item                 (item_out),
-    .item_pop             (item_pop),
-    .stage_full           (stage_full),
-    .stage_release        (stage_release),
-    .stage_release_parity (stage_release_parity),
-    .read_parity          (stage_read_parity),
-    .read_row             (stage_read_row),
-    .read_high            (stage_read_high),
-    .read_mask            (stage_read_mask),
-    .fills_done           (fills_done),
-    .fills_done_next      (fills_done_next),
-    .low_read_pointer     (low_read_pointer),
-    .high_read_pointer    (high_read_pointer),
-    .job_space            (job_space),
-    .job_push             (job_push),
-    .job                  (job_in),
-    .pass_valid           (row_issue),
-    .pass_tag             (row_tag),
-    .pass_coef            (row_coef),
-    .pass_correction      (row_correction),
-    .busy                 (row_busy)
+    .clk                   (unit_clk),
+    .rst_n                 (rst_n),
+    .item_valid            (item_valid),
+    .item                  (item_out),
+    .item_pop              (item_pop),
+    .stage_full            (stage_full),
+    .stage_release         (stage_release),
+    .stage_release_parity  (stage_release_parity),
+    .read_parity           (stage_read_parity),
+    .read_row              (stage_read_row),
+    .read_high             (stage_read_high),
+    .read_mask             (stage_read_mask),
+    .fills_done            (fills_done),
+    .low_read_pointer      (low_read_pointer),
+    .high_read_pointer     (high_read_pointer),
+    .job_space             (job_space),
+    .job_push              (job_push),
+    .job                   (job_in),
+    .pass_valid            (row_issue),
+    .pass_tag              (row_tag),
+    .pass_coef             (row_coef),
+    .pass_correction       (row_correction),
+    .pass_four_point_ready (row_four_point_ready),
+    .busy                  (row_busy)
   );
 
   logic             row_out_valid;
@@ -374,17 +379,19 @@ module itx
     .TAG_BITS       ($bits(itx_row_tag_t)),
     .INPUT_REGISTER (1'b1)
   ) u_row_pass (
-    .clk        (unit_clk),
-    .rst_n      (rst_n),
-    .in_valid   (row_issue),
-    .in_tag     (row_tag),
-    .in_data    (stage_read_data),
-    .coef       (row_coef),
-    .correction (row_correction),
-    .out_valid  (row_out_valid),
-    .out_tag    (row_out_tag),
-    .out_data   (row_out),
-    .busy       (row_pass_busy)
+    .clk              (unit_clk),
+    .rst_n            (rst_n),
+    .in_valid         (row_issue),
+    .in_four_point    (row_tag.log2w_m2 == 3'd0),
+    .in_tag           (row_tag),
+    .in_data          (stage_read_data),
+    .coef             (row_coef),
+    .correction       (row_correction),
+    .four_point_ready (row_four_point_ready),
+    .out_valid        (row_out_valid),
+    .out_tag          (row_out_tag),
+    .out_data         (row_out),
+    .busy             (row_pass_busy)
   );
 
   // ==========================================================================

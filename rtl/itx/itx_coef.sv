@@ -6,14 +6,14 @@ module itx_coef (
   input  logic [2:0]             log2n_m2,
   input  logic [3:0]             pair,
   input  logic                   zero,
-  output logic [1:0][31:0][15:0] coef,
+  output logic [1:0][31:0][11:0] coef,
   output logic [1:0][1:0][11:0]  correction
 );
 
   // Each coefficient leaves as four radix-4 Booth digits, each as the
-  // selects minus two, minus one, plus two and plus one (bits 4j+3 down to
-  // 4j), since the products take them straight from the coefficient
-  // register. A digit of zero selects nothing, also when its sign bit is set.
+  // flags negate, two and one (bits 3j+2 down to 3j), since the products
+  // take them straight from the coefficient register. A digit of zero has
+  // no flag set, also when its sign bit is set.
 
   // ------------------------------------------------------------------ matrix
   // Magnitudes of the 64-point matrix by angle index (Versatile Video Coding
@@ -31,8 +31,8 @@ module itx_coef (
   };
 
   // Entry of input k for output 2 * pair + lane, for every size and pair.
-  function automatic logic [15:0] booth_digits(logic [7:0] value);
-    logic [15:0] digits;
+  function automatic logic [11:0] booth_digits(logic [7:0] value);
+    logic [11:0] digits;
     logic        high;
     logic        middle;
     logic        low;
@@ -44,16 +44,15 @@ module itx_coef (
       low    = (j == 0) ? 1'b0 : value[(2 * j + 7) % 8];
       one    = middle ^ low;
       two    = (high & !middle & !low) | (!high & middle & low);
-      digits[4 * j + 3] = high & two;
-      digits[4 * j + 2] = high & one;
-      digits[4 * j + 1] = !high & two;
-      digits[4 * j]     = !high & one;
+      digits[3 * j + 2] = high & (one | two);
+      digits[3 * j + 1] = two;
+      digits[3 * j]     = one;
     end
     return digits;
   endfunction
 
-  function automatic logic [127:0][15:0] coef_column(int lane, int k);
-    logic [127:0][15:0] column;
+  function automatic logic [127:0][11:0] coef_column(int lane, int k);
+    logic [127:0][11:0] column;
     for (int index = 0; index < 128; index++) begin
       int size_code = index / 16;
       int points    = 4 << size_code;
@@ -77,13 +76,13 @@ module itx_coef (
   endfunction
 
   // The +1 of every negated Booth row depends on the coefficients alone.
-  // For each output pair the sums over the even and the odd inputs are
-  // given as their sum (entry 0) and their difference (entry 1).
-  function automatic int negated_rows(logic [15:0] digits);
+  // For each output pair the sums over the even inputs (entry 0) and over
+  // the odd inputs (entry 1) are given apart.
+  function automatic int negated_rows(logic [11:0] digits);
     int total;
     total = 0;
     for (int j = 0; j < 4; j++) begin
-      if (digits[4 * j + 3] || digits[4 * j + 2]) begin
+      if (digits[3 * j + 2]) begin
         total = total + (1 << (2 * j));
       end
     end
@@ -92,7 +91,7 @@ module itx_coef (
 
   function automatic logic [127:0][1:0][11:0] correction_column(int lane);
     logic [127:0][1:0][11:0] column;
-    logic [31:0][127:0][15:0] digits;
+    logic [31:0][127:0][11:0] digits;
     int                       even_total;
     int                       odd_total;
     for (int k = 0; k < 32; k++) begin
@@ -108,8 +107,8 @@ module itx_coef (
           odd_total = odd_total + negated_rows(digits[k][index]);
         end
       end
-      column[index][0] = 12'(even_total + odd_total);
-      column[index][1] = 12'(even_total - odd_total);
+      column[index][0] = 12'(even_total);
+      column[index][1] = 12'(odd_total);
     end
     return column;
   endfunction
@@ -121,9 +120,9 @@ module itx_coef (
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     for (genvar k = 0; k < 32; k++) begin : g_input
-      localparam logic [127:0][15:0] COLUMN = coef_column(lane, k);
+      localparam logic [127:0][11:0] COLUMN = coef_column(lane, k);
 
-      assign coef[lane][k] = zero ? 16'd0 : COLUMN[index];
+      assign coef[lane][k] = zero ? 12'd0 : COLUMN[index];
     end
 
     localparam logic [127:0][1:0][11:0] CORRECTION = correction_column(lane);

@@ -19,7 +19,8 @@ module itx_col
   // transpose slots and staging fills
   input  logic [3:0]             slot_free,
   output logic [3:0]             slot_take,
-  input  logic [7:0]             fills_done_next,
+  input  logic [7:0]             fills_done,
+  input  logic                   fill_release,
 
   // TB descriptors to the loader
   input  logic                   desc_space,
@@ -30,8 +31,9 @@ module itx_col
   output logic                   pass_valid,
   output itx_col_tag_t           pass_tag,
   output logic [31:0][15:0]      pass_data,
-  output logic [1:0][31:0][15:0] pass_coef,
+  output logic [1:0][31:0][11:0] pass_coef,
   output logic [1:0][1:0][11:0]  pass_correction,
+  input  logic                   pass_four_point_ready,
 
   output logic                   busy
 );
@@ -265,7 +267,7 @@ module itx_col
   logic                   compute_valid;
   logic                   fill_free;
   logic [3:0]             pair;
-  logic [1:0][31:0][15:0] coef_q;
+  logic [1:0][31:0][11:0] coef_q;
   logic [1:0][1:0][11:0]  correction_q;
 
   column_meta_t           meta_now;
@@ -281,7 +283,8 @@ module itx_col
   logic                   transfer;
   logic [3:0]             next_pair;
   logic [2:0]             next_rows_code;
-  logic [1:0][31:0][15:0] coef_next;
+  logic [7:0]             fills_ahead;
+  logic [1:0][31:0][11:0] coef_next;
   logic [1:0][1:0][11:0]  correction_next;
 
   // ------------------------------------------------------------------ column state
@@ -297,7 +300,8 @@ module itx_col
 
   assign pairs_m1     = 4'((1 << compute_meta.log2h_m2) - 1);
   assign issue        = compute_valid
-                     && (fill_free || !compute_meta.small_tb || compute_meta.column != 5'd0);
+                     && (fill_free || !compute_meta.small_tb || compute_meta.column != 5'd0)
+                     && (compute_meta.log2h_m2 != 3'd0 || pass_four_point_ready);
   assign pair_last    = (pair == pairs_m1);
   assign compute_free = !compute_valid || (issue && pair_last);
   assign from_fill    = fill_full && compute_free;
@@ -308,6 +312,7 @@ module itx_col
   assign next_meta      = !transfer ? compute_meta : ((bypass && meta_write) ? meta_now : fill_meta);
   assign next_pair      = (transfer || (issue && pair_last)) ? 4'd0 : (issue ? pair + 4'd1 : pair);
   assign next_rows_code = (next_meta.log2h_m2 >= 3'd3) ? 3'd3 : next_meta.log2h_m2;
+  assign fills_ahead    = next_meta.fill - fills_done;
 
   // ------------------------------------------------------------------ buffers
   // Lanes beyond the column height are loaded as zero, since the fill buffer
@@ -383,7 +388,13 @@ module itx_col
         compute_valid <= 1'b0;
       end
 
-      fill_free <= ((next_meta.fill - fills_done_next) <= 8'd1);
+      // The row pass's release arrives late, so it picks between two
+      // comparisons made without it.
+      if (fill_release) begin
+        fill_free <= (fills_ahead == 8'd1) || (fills_ahead == 8'd2);
+      end else begin
+        fill_free <= (fills_ahead <= 8'd1);
+      end
       pair      <= next_pair;
     end
   end

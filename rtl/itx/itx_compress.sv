@@ -1,18 +1,19 @@
 // ============================================================================
-// itx_compress.sv : carry-save reduction of rows to two
+// itx_compress.sv : carry-save reduction of rows
 // ============================================================================
 
 module itx_compress #(
-  parameter int ROWS  = 3,
-  parameter int WIDTH = 28
+  parameter int ROWS    = 3,
+  parameter int WIDTH   = 28,
+  parameter int OUTPUTS = 2
 ) (
-  input  logic [ROWS-1:0][WIDTH-1:0] rows,
-  output logic [WIDTH-1:0]           sum,
-  output logic [WIDTH-1:0]           carry
+  input  logic [ROWS-1:0][WIDTH-1:0]    rows,
+  output logic [OUTPUTS-1:0][WIDTH-1:0] reduced
 );
 
-  // sum + carry equals the sum of the rows modulo 2^WIDTH. Rows are taken
-  // three at a time into full adders, level by level, until two remain.
+  // The outputs add up to the sum of the rows modulo 2^WIDTH. Rows are
+  // taken three at a time into full adders, level by level, until no more
+  // than OUTPUTS remain.
 
   function automatic int rows_after(int count);
     return (count / 3) * 2 + (count % 3);
@@ -21,7 +22,7 @@ module itx_compress #(
   function automatic int level_count(int count);
     int levels;
     levels = 0;
-    while (count > 2) begin
+    while (count > OUTPUTS) begin
       count  = rows_after(count);
       levels = levels + 1;
     end
@@ -38,6 +39,7 @@ module itx_compress #(
   endfunction
 
   localparam int LEVELS = level_count(ROWS);
+  localparam int LEFT   = rows_at(LEVELS);
 
   logic [LEVELS:0][ROWS-1:0][WIDTH-1:0] level_rows;
 
@@ -69,12 +71,12 @@ module itx_compress #(
     end
   end
 
-  if (ROWS >= 2) begin : g_two
-    assign sum   = level_rows[LEVELS][0];
-    assign carry = level_rows[LEVELS][1];
-  end else begin : g_one
-    assign sum   = level_rows[LEVELS][0];
-    assign carry = '0;
+  for (genvar r = 0; r < OUTPUTS; r++) begin : g_output
+    if (r < LEFT) begin : g_row
+      assign reduced[r] = level_rows[LEVELS][r];
+    end else begin : g_zero
+      assign reduced[r] = '0;
+    end
   end
 
 endmodule

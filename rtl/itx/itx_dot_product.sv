@@ -3,21 +3,21 @@
 // ============================================================================
 
 module itx_dot_product #(
-  parameter int WIDTH = 28
+  parameter int WIDTH   = 28,
+  parameter int OUTPUTS = 2
 ) (
-  input  logic [3:0][15:0] data,
-  input  logic [3:0][15:0] coef,
-  output logic [WIDTH-1:0] sum,
-  output logic [WIDTH-1:0] carry
+  input  logic [3:0][15:0]              data,
+  input  logic [3:0][11:0]              coef,
+  output logic [OUTPUTS-1:0][WIDTH-1:0] reduced
 );
 
-  // sum + carry is the dot product modulo 2^WIDTH, plus 2^16 for each row
-  // and minus 1 for each negated row, both of which the caller takes back.
+  // The outputs add up to the dot product modulo 2^WIDTH, plus 2^16 for
+  // each row and minus 1 for each negated row, both of which the caller
+  // takes back.
   // Each product is four radix-4 Booth rows of the coefficient, whose digits
-  // come as one-hot selects (minus two, minus one, plus two and plus one in
-  // bits 4j+3 down to 4j). A negated row selects the inverted data, so no
-  // gate follows the select. A row holds its partial product with the sign
-  // bit inverted.
+  // come as the flags negate, two and one (bits 3j+2 down to 3j). A negated
+  // row takes the inverted data. A row holds its partial product with the
+  // sign bit inverted.
 
   localparam int TERMS = 4;
   localparam int ROWS  = TERMS * 4;
@@ -33,10 +33,8 @@ module itx_dot_product #(
       single[t] = {data[t][15], data[t]};
       double[t] = {data[t], 1'b0};
       for (int j = 0; j < 4; j++) begin
-        partial[t][j] = ({17{coef[t][4 * j]}} & single[t])
-                      | ({17{coef[t][4 * j + 1]}} & double[t])
-                      | ({17{coef[t][4 * j + 2]}} & ~single[t])
-                      | ({17{coef[t][4 * j + 3]}} & ~double[t]);
+        partial[t][j] = (({17{coef[t][3 * j]}} & single[t]) | ({17{coef[t][3 * j + 1]}} & double[t]))
+                      ^ {17{coef[t][3 * j + 2]}};
       end
     end
   end
@@ -51,12 +49,12 @@ module itx_dot_product #(
 
   // ------------------------------------------------------------------ reduction
   itx_compress #(
-    .ROWS  (ROWS),
-    .WIDTH (WIDTH)
+    .ROWS    (ROWS),
+    .WIDTH   (WIDTH),
+    .OUTPUTS (OUTPUTS)
   ) u_compress (
-    .rows  (rows),
-    .sum   (sum),
-    .carry (carry)
+    .rows    (rows),
+    .reduced (reduced)
   );
 
 endmodule

@@ -24,7 +24,7 @@ module itx_load
   input  logic [63:0]      read_data,
 
   // staging buffers
-  input  logic [7:0]       fills_done,
+  input  logic             fill_release,
   output logic             load_valid,
   output logic             load_parity,
   output logic [4:0]       load_column,
@@ -57,6 +57,7 @@ module itx_load
   logic [1:0] comp;
   logic       run;
   logic [7:0] fill;
+  logic [7:0] fills_ahead;
   logic       reading;
 
   assign d0 = window[0];
@@ -77,7 +78,7 @@ module itx_load
   assign have2      = (desc_count >= 4'd3);
   assign groups_m1  = d0.small_tb ? 4'd0 : 4'((1 << d0.log2h_m2) - 1);
   assign last_group = (group == groups_m1);
-  assign fill_ok    = ((fill - fills_done) <= 8'd1);
+  assign fill_ok    = (fills_ahead <= 8'd1);
 
   // ------------------------------------------------------------------ step decision
   logic       decided;
@@ -248,6 +249,20 @@ module itx_load
           reading <= 1'b0;
         end
       end
+    end
+  end
+
+  // Fills taken and not yet released by the row pass are counted here, so
+  // that the fill check reads a register and not a difference of two.
+  logic fill_take;
+
+  assign fill_take = step && takes_part && staged && !keep;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fills_ahead <= 8'd0;
+    end else begin
+      fills_ahead <= fills_ahead + 8'(fill_take) - 8'(fill_release);
     end
   end
 

@@ -22,7 +22,6 @@ module itx_row
   output logic                   read_high,
   output logic [31:0]            read_mask,
   output logic [7:0]             fills_done,
-  output logic [7:0]             fills_done_next,
 
   // reorder buffer space, in beats of each half
   input  logic [4:0]             low_read_pointer,
@@ -36,8 +35,9 @@ module itx_row
   // row pass
   output logic                   pass_valid,
   output itx_row_tag_t           pass_tag,
-  output logic [1:0][31:0][15:0] pass_coef,
+  output logic [1:0][31:0][11:0] pass_coef,
   output logic [1:0][1:0][11:0]  pass_correction,
+  input  logic                   pass_four_point_ready,
 
   output logic                   busy
 );
@@ -69,6 +69,7 @@ module itx_row
   logic       row_last;
   logic       item_done;
   logic       take_item;
+  logic [7:0] fills_done_next;
 
   assign pairs_m1     = 4'((1 << current.log2w_m2) - 1);
   assign rows_m1      = current.eight_rows ? 3'd7 : 3'd3;
@@ -82,7 +83,8 @@ module itx_row
   assign space_ok     = ((6'(low_used) + 6'(low_beats)) <= 6'd16)
                      && ((6'(high_used) + 6'(high_beats)) <= 6'd16)
                      && (!opens_now || job_space);
-  assign issue        = current_valid && source_ready && (!row_start || space_ok);
+  assign issue        = current_valid && source_ready && (!row_start || space_ok)
+                     && (current.log2w_m2 != 3'd0 || pass_four_point_ready);
   assign pair_last    = (pair == pairs_m1);
   assign row_last     = (row == rows_m1);
   assign item_done    = issue && pair_last && row_last;
@@ -143,8 +145,8 @@ module itx_row
   // The pass registers the staging row first, so the coefficients of the
   // issued pair are registered beside it.
   logic [2:0]             width_code;
-  logic [1:0][31:0][15:0] coef_now;
-  logic [1:0][31:0][15:0] coef_q;
+  logic [1:0][31:0][11:0] coef_now;
+  logic [1:0][31:0][11:0] coef_q;
   logic [1:0][1:0][11:0]  correction_now;
   logic [1:0][1:0][11:0]  correction_q;
 

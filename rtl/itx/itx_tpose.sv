@@ -35,49 +35,52 @@ module itx_tpose (
 );
 
   // ------------------------------------------------------------------ request registers
-  // Requests are registered next to the macros, which sit at the die edge.
-  // An R write goes into the slot that the loader may still be reading for
-  // later rows of the same CU, and that the R stream may start to read, so
-  // it takes the slot first and the read is repeated in the next cycle.
-  logic        write_q;
-  logic [1:0]  write_slot_q;
-  logic [7:0]  write_addr_q;
-  logic [63:0] write_data_q;
-  logic        read_q;
-  logic [1:0]  read_slot_q;
-  logic [7:0]  read_addr_q;
-  logic        park_write_q;
-  logic [1:0]  park_write_slot_q;
-  logic [7:0]  park_write_addr_q;
-  logic [63:0] park_write_data_q;
-  logic        park_read_q;
-  logic [1:0]  park_read_slot_q;
-  logic [7:0]  park_read_addr_q;
+  // Requests are registered next to the macros, which sit at the die edge,
+  // with their slots decoded, so that each macro's selects leave registers
+  // directly. An R write goes into the slot that the loader may still be
+  // reading for later rows of the same CU, and that the R stream may start
+  // to read, so it takes the slot first and the read is repeated in the
+  // next cycle.
+  logic [3:0]      write_q;
+  logic [7:0]      write_addr_q;
+  logic [63:0]     write_data_q;
+  logic [3:0]      read_q;
+  logic [1:0]      read_slot_q;
+  logic [7:0]      read_addr_q;
+  logic [3:0]      park_write_q;
+  logic [3:0][3:0] park_lane_q;
+  logic [7:0]      park_write_addr_q;
+  logic [63:0]     park_write_data_q;
+  logic [3:0]      park_read_q;
+  logic [1:0]      park_read_slot_q;
+  logic [7:0]      park_read_addr_q;
 
   assign read_grant      = !(park_write_valid && park_write_slot == read_slot);
   assign park_read_grant = !(park_write_valid && park_write_slot == park_read_slot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_q      <= 1'b0;
-      read_q       <= 1'b0;
-      park_write_q <= 1'b0;
-      park_read_q  <= 1'b0;
+      write_q      <= 4'b0000;
+      read_q       <= 4'b0000;
+      park_write_q <= 4'b0000;
+      park_read_q  <= 4'b0000;
+      park_lane_q  <= '0;
     end else begin
-      write_q      <= write_valid;
-      read_q       <= read_valid && read_grant;
-      park_write_q <= park_write_valid;
-      park_read_q  <= park_read_valid && park_read_grant;
+      for (int s = 0; s < 4; s++) begin
+        write_q[s]      <= write_valid && (write_slot == 2'(s));
+        read_q[s]       <= read_valid && read_grant && (read_slot == 2'(s));
+        park_write_q[s] <= park_write_valid && (park_write_slot == 2'(s));
+        park_lane_q[s]  <= {4{park_write_valid && (park_write_slot == 2'(s))}};
+        park_read_q[s]  <= park_read_valid && park_read_grant && (park_read_slot == 2'(s));
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    write_slot_q      <= write_slot;
     write_addr_q      <= write_addr;
     write_data_q      <= write_data;
     read_slot_q       <= read_slot;
     read_addr_q       <= read_addr;
-    park_write_slot_q <= park_write_slot;
     park_write_addr_q <= park_write_addr;
     park_write_data_q <= park_write_data;
     park_read_slot_q  <= park_read_slot;
@@ -88,16 +91,17 @@ module itx_tpose (
   logic [3:0][63:0] slot_rdata;
 
   for (genvar s = 0; s < 4; s++) begin : g_slot
-    logic       slot_write;
-    logic       slot_read;
-    logic       slot_park_write;
-    logic       slot_park_read;
-    logic [7:0] slot_addr;
+    logic             slot_write;
+    logic             slot_read;
+    logic             slot_park_write;
+    logic             slot_park_read;
+    logic [7:0]       slot_addr;
+    logic [3:0][15:0] slot_wdata;
 
-    assign slot_write      = write_q && (write_slot_q == 2'(s));
-    assign slot_read       = read_q && (read_slot_q == 2'(s));
-    assign slot_park_write = park_write_q && (park_write_slot_q == 2'(s));
-    assign slot_park_read  = park_read_q && (park_read_slot_q == 2'(s));
+    assign slot_write      = write_q[s];
+    assign slot_read       = read_q[s];
+    assign slot_park_write = park_write_q[s];
+    assign slot_park_read  = park_read_q[s];
 
     always_comb begin
       if (slot_write) begin
@@ -111,13 +115,19 @@ module itx_tpose (
       end
     end
 
+    // The R write's data select has a copy per 16-bit lane, so that no one
+    // register drives the whole data multiplexer.
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      assign slot_wdata[l] = park_lane_q[s][l] ? park_write_data_q[16 * l +: 16] : write_data_q[16 * l +: 16];
+    end
+
     sram_256x64 u_sram (
       .clk     (clk),
       .scan_en (scan_en),
       .enable  (slot_write | slot_read | slot_park_write | slot_park_read),
       .write   (slot_write | slot_park_write),
       .addr    (slot_addr),
-      .wdata   (slot_park_write ? park_write_data_q : write_data_q),
+      .wdata   (slot_wdata),
       .rdata   (slot_rdata[s])
     );
 
@@ -134,7 +144,7 @@ module itx_tpose (
     if (!rst_n) begin
       read_pending <= 1'b0;
     end else begin
-      read_pending <= read_q;
+      read_pending <= |read_q;
     end
   end
 
@@ -152,7 +162,7 @@ module itx_tpose (
     if (!rst_n) begin
       park_pending <= 1'b0;
     end else begin
-      park_pending <= park_read_q;
+      park_pending <= |park_read_q;
     end
   end
 
@@ -163,6 +173,6 @@ module itx_tpose (
     end
   end
 
-  assign busy = write_q || read_q || read_pending || park_write_q || park_read_q || park_pending;
+  assign busy = |write_q || |read_q || read_pending || |park_write_q || |park_read_q || park_pending;
 
 endmodule

@@ -683,6 +683,17 @@ module itx_tb;
     add_act(0, 0, 3'b001, 0, 0, 0);
     measure("4x4 ACT, Y only", 13, 17);
 
+    // ---------------------------------------------------------------- size changes
+    // 4-point passes right behind longer ones, in both passes
+    for (int i = 0; i < 4; i++) begin
+      add_plain(0, 3, 3, 0);
+      add_plain(1, 0, 0, 0);
+      add_plain(2, 1, 0, 0);
+      add_plain(0, 0, 1, 0);
+      add_plain(1, 0, 0, 0);
+    end
+    drain("size changes");
+
     // ---------------------------------------------------------------- every size
     for (int log2w = 0; log2w < size_codes; log2w++) begin
       for (int log2h = 0; log2h < size_codes; log2h++) begin
