@@ -124,19 +124,4 @@ package pred_core_pkg;
     return log2_value - 8;
   endfunction
 
-  // Mapped mode of an angular header mode on a TB with the given log2 sizes
-  function automatic int wide_mode_of(input int mode, input int log2_width, input int log2_height);
-    int ratio;
-    int shift_table [0:4];
-    shift_table = '{0, 6, 10, 12, 14};
-    ratio = (log2_width > log2_height) ? log2_width - log2_height : log2_height - log2_width;
-    if (log2_width > log2_height && mode < 2 + shift_table[ratio]) begin
-      return mode + 65;
-    end
-    if (log2_height > log2_width && mode > 66 - shift_table[ratio]) begin
-      return mode - 67;
-    end
-    return mode;
-  endfunction
-
 endpackage
