@@ -57,6 +57,8 @@ clean:
 
 # ------------------------------------------------------------------ pictures
 
-picture: $(VIEWS)/3_place.def
-	python3 flow/picture.py $< doc/images/ilkley_cip_place.png $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[RL]_1x_220121a.lef \
+picture: $(VIEWS)/6_final.def
+	python3 flow/picture.py $< doc/images/ilkley_cip_layout.png \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[RL]_1x_220121a.lef \
+	  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
 	  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef

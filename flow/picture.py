@@ -19,6 +19,7 @@ COLOURS = [
     ("spare", (255, 255, 255)),
 ]
 MACRO_COLOUR = (200, 200, 80)
+EDGE_COLOUR = (40, 40, 20)
 OTHER_COLOUR = (120, 120, 120)
 BACKGROUND = (20, 20, 30)
 
@@ -102,10 +103,12 @@ def main():
         x1 = max(x0 + 1, int((x + cell_width - die[0]) * SCALE))
         y0 = int((y - die[1]) * SCALE)
         y1 = max(y0 + 1, int((y + cell_height - die[1]) * SCALE))
+        outlined = master.startswith("fakeram")
         for row in range(max(0, y0), min(height, y1)):
             line = pixels[height - 1 - row]
             for column in range(max(0, x0), min(width, x1)):
-                line[3 * column:3 * column + 3] = bytes(colour)
+                edge = row in (y0, y1 - 1) or column in (x0, x1 - 1)
+                line[3 * column:3 * column + 3] = bytes(EDGE_COLOUR if outlined and edge else colour)
     write_png(png_file, width, height, pixels)
 
 
