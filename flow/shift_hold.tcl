@@ -20,6 +20,11 @@ set ::env(SDC_MODE) shift
 read_sdc $::env(CONSTRAINTS_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The removal check at the reset synchronizer lost 36 ps at FF between this
+# repair and the routed layout, so the raw reset is repaired here as if it
+# came 60 ps before its budget.
+set_input_delay {*}[at_mean_arrival core_clk] -min -60 [get_ports core_rst_n]
+
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
