@@ -16,9 +16,10 @@ all: place
 
 # ------------------------------------------------------------------ function
 
-# The bench, its design description and the lock, as CI runs them.
+# The bench, its design description, mutants, coverage and the lock, as CI
+# runs them.
 bench:
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 # Constraints and taps of the placed design before routing.
 early: $(VIEWS)/3_place.def

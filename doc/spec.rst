@@ -322,6 +322,17 @@ Scan has eight chains on ``core_clk`` and one on ``fabric_clk``, stitched by
 location after placement. Clock gates take ``scan_en`` on their test enable,
 and SRAM chip enables are low while ``scan_en`` is high.
 
+The core clock tree starts with a trunk of ``BUFx24`` SLVT buffers, one
+beside the pin and one every 150 um, that carries ``core_clk`` from the
+southwest corner to the middle of the die on M6 and M7 at double width and
+spacing. The tree is built from the trunk's end with SLVT buffers, which in
+LVT gave 394 ps of insertion delay against the 350 ps target. The SRAM clock
+pins are taken off the tree while it is built, and each then gets a buffer
+of the same cell as the nearest leaf buffer, fed from that leaf's input
+net, so that an SRAM is clocked with the registers around it. The routed
+tree is measured at SS, TT and FF in both modes: mean insertion delay,
+skew, the SRAMs' arrival and the port registers' spread from the mean.
+
 Timing budgets
 ==============
 
