@@ -99,8 +99,8 @@ The table lists every finding. Run names are the testbench's runs (its
      - Signals routed on M1 cannot be changed by a respin that changes only V1
        and above.
      - Signals route on M2 to M7.
-     - floorplan check in CI (routing layers); the B0 frozen check is not
-       built yet
+     - floorplan check in CI (routing layers), and the routed-layout check
+       (no M1 signal wire in run R09); the B0 frozen check is not built yet
    * - R-11
      - medium
      - The 80 ps skew target does not keep port registers within sign-off's
@@ -108,15 +108,17 @@ The table lists every finding. Run names are the testbench's runs (its
        target and fail sign-off.
      - The tree places port registers within 25 ps of the mean. Every port is
        registered next to its pin.
-     - clock tree report (``flow/clock_report.tcl``); not run yet, since no
-       tree is built
+     - clock tree report (``flow/clock_report.tcl``) at SS, TT and FF in both
+       modes: port registers within 22.8 ps of the mean (run R09); sign-off
+       clocks check
    * - R-12
      - low
      - Spare clusters had no multiplexer, and a regular grid loses the clusters
        that fall on macros.
      - AND-OR cells serve as multiplexers. Clusters are placed so that points
        over macros are covered.
-     - spare reach report of the floorplan stage, 20.0 um worst (R03)
+     - spare reach report of the floorplan stage, 20.0 um worst (R03), and
+       the routed-layout check, 20.0 um (R09)
    * - R-13
      - high
      - Round-robin can deadlock the transform. A CCLM Cb TB granted before the

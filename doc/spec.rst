@@ -402,7 +402,9 @@ because wide angles spread the lanes apart. ``LANES`` stays at 4. At three
 lanes the throughput table is met on paper, but a 4x4 pass takes two cycles
 per column and per row instead of one, which puts the L3 bound at about 20
 cycles against 16. At two lanes the ACT row of the throughput table fails as
-well. The size is an open item of this revision.
+well. The size is an open item of this revision. At the RTL freeze
+(626456a) synthesis gives 181,158 cells: ``coef_rx`` 11,578, ``itx`` 76,542,
+``pred`` 91,651 and ``regs`` 1,365.
 
 The core is sized so that the netlist, the scan flops that replace its
 flops, the spare cells, the well taps and the macros fill 53% of it. With
