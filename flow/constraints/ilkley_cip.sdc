@@ -172,13 +172,15 @@ if {!$shift} {
 # read data held. Each path between their registers is bounded to one core
 # period, so that held data settles before the synchronized request or
 # acknowledge that qualifies it can be seen. The clocks are asynchronous, so
-# hold does not apply across them.
+# hold does not apply across them. The bound is set towards the capturing
+# clock rather than its registers, so that it also covers the register file's
+# clock gate enables, which are not registers to the timer.
 set fabric_registers [all_registers -clock fabric_clk]
 set core_registers   [all_registers -clock core_clk]
-set_max_delay -ignore_clock_latency 1000 -from $fabric_registers -to $core_registers
-set_max_delay -ignore_clock_latency 1000 -from $core_registers -to $fabric_registers
-set_false_path -hold -from $fabric_registers -to $core_registers
-set_false_path -hold -from $core_registers -to $fabric_registers
+set_max_delay -ignore_clock_latency 1000 -from $fabric_registers -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 1000 -from $core_registers -to [get_clocks fabric_clk]
+set_false_path -hold -from $fabric_registers -to [get_clocks core_clk]
+set_false_path -hold -from $core_registers -to [get_clocks fabric_clk]
 
 # fabric_rst_n reaches the core side's synchronizer of the bus reset. Its
 # bound counts from the pin's own budget, to which the crossing's period is
