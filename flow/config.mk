@@ -58,9 +58,11 @@ export MACRO_PLACE_HALO      = 1 1
 export MACRO_ROWS_HALO_X     = 1
 export MACRO_ROWS_HALO_Y     = 1
 
-# channel between SRAM pairs whose pins face each other, and the share of
-# each SRAM input's hold buffers that the pin-side strip keeps free
+# channel between SRAM pairs whose pins face each other, gap between the
+# stacked transpose pairs, and the share of each SRAM input's hold buffers
+# that the pin-side strip keeps free
 export MACRO_CHANNEL         = 15
+export MACRO_STACK_GAP       = 1.08
 export HOLD_BUFFERS_PER_PIN  = 5
 
 # ------------------------------------------------------------------ taps, spares

@@ -51,6 +51,9 @@ proc place_pair {left right x top} {
 # ------------------------------------------------------------------ transpose SRAMs
 
 # T0 T1 above T2 T3, a channel in from the west edge for the column pass.
+# The pairs stand MACRO_STACK_GAP apart: a lower macro's M4 obstruction
+# flush with the upper one's edge leaves no spacing for the wire from the
+# upper macro's first pin, 0.05 um above its edge.
 set transpose [macros_of fakeram_256x64]
 if {[llength $transpose] != 4} {
   error "expected four fakeram_256x64, found [llength $transpose]"
@@ -59,7 +62,7 @@ lassign [macro_size [lindex $transpose 0]] tpose_width tpose_height
 set x   [snap [expr {$core_x0 + $channel}] 0.054]
 set top $core_y1
 foreach {left right} $transpose {
-  set top [place_pair $left $right $x $top]
+  set top [expr {[place_pair $left $right $x $top] - $::env(MACRO_STACK_GAP)}]
 }
 
 # ------------------------------------------------------------------ line memory
