@@ -115,6 +115,10 @@ export CONSTRAINTS_SDC       = $(FLOW_ROOT)/flow/constraints/ilkley_cip.sdc
 export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 10
 
+# The timing ECO on the routed design mends what routing took, with a small
+# hold margin so that it pads only the ends that miss or nearly do.
+export ECO_HOLD_MARGIN       = 2
+
 # ------------------------------------------------------------------ routing
 
 # Signals route on M2 to M7, since M8 and M9 belong to the chip's grid. A

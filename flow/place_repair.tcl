@@ -1,0 +1,33 @@
+# ============================================================================
+# place_repair.tcl : setup repair of the placed design before the tree
+# ============================================================================
+
+# Reads PLACE_REPAIR_DB and writes PLACE_REPAIR_RESULT. Clocks are ideal, so
+# hold is left to the repair after the tree.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(PLACE_REPAIR_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+read_sdc $::env(CONSTRAINTS_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+
+report_worst_slack -max
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100
+report_worst_slack -max
+report_tns
+
+# legal rows again
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+
+write_db $::env(PLACE_REPAIR_RESULT)
