@@ -8,10 +8,10 @@
 #
 #   make synth          gatesyn netlist and cells by unit
 #   make floorplan      layout flow to the floorplan (laypnr)
-#   make place          layout flow through detailed placement
+#   make place          layout flow through placement and its setup repair
 #   make cts            clock tree, timing repair after it
 #   make global-route   global routing with its repair
-#   make route          detailed routing and filler cells
+#   make route          detailed routing, timing ECO and filler cells
 #   make final          extraction, final DEF and GDS in build/views
 #   make stage-report   setup at SS and hold at FF of STAGE
 #   make place-checks   constraints, macros, supplies, floorplan and scan
@@ -122,8 +122,19 @@ $(RESULTS)/3_1_place_gp_skip_io.odb: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_4_floorplan_pdn.odb
 	$(ORFS) do-2_floorplan do-2_floorplan.sdc
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_5_place_dp.odb
-	$(ORFS) do-3_place do-3_place.sdc
+# setup repair with ideal clocks, in a session of its own, then the placed
+# design under its stage name
+$(STAMPS)/3_6_place_repair.sha: $(RESULTS)/3_5_place_dp.odb FORCE
+	$(call content,$@,$(RESULTS)/3_5_place_dp.odb flow/place_repair.tcl flow/config.mk flow/constraints/ilkley_cip.sdc)
+$(RESULTS)/3_6_place_repair.odb: $(STAMPS)/3_6_place_repair.sha
+	rm -f $@
+	$(RUN) PLACE_REPAIR_DB=$(RESULTS)/3_5_place_dp.odb PLACE_REPAIR_RESULT=$@ \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair > /dev/null
+	@test -f $@
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_6_place_repair.odb
+	cp $< $@
+	$(ORFS) do-3_place.sdc
 
 # OpenROAD and signoff read DEF, not laypnr's database
 $(VIEWS)/%.def: $(RESULTS)/%.odb
@@ -158,7 +169,14 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/4_cts.sha
 
 $(eval $(call stage,5_1_grt,$(RESULTS)/4_cts.odb,flow/route.tcl))
 $(eval $(call stage,5_2_route,$(RESULTS)/5_1_grt.odb,tools/clock_even.tcl))
-$(eval $(call stage,5_3_fillcell,$(RESULTS)/5_2_route.odb,))
+# the timing ECO on the routed design and the fillers, in a session of its own
+$(STAMPS)/5_3_fillcell.sha: $(RESULTS)/5_2_route.odb FORCE
+	$(call content,$@,$(RESULTS)/5_2_route.odb tools/eco_routed.tcl flow/config.mk flow/constraints/ilkley_cip.sdc)
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/5_3_fillcell.sha
+	rm -f $@
+	$(RUN) ECO_DB=$(RESULTS)/5_2_route.odb ECO_RESULT=$@ \
+	  RUN_SCRIPT=$(FLOW_ROOT)/tools/eco_routed.tcl RUN_LOG_NAME_STEM=5_3_eco_fill > /dev/null
+	@test -f $@
 $(RESULTS)/5_1_grt.sdc: $(RESULTS)/5_1_grt.odb
 	$(call built_sdc,5_1_grt)
 $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.sdc
