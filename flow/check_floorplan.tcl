@@ -69,15 +69,19 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
     }
 
     # Stacked on the core's north edge: the top of its column within one
-    # M4 track of the edge, and each macro under another abutting it.
+    # M4 track of the edge, and each macro under another MACRO_STACK_GAP
+    # below it, to within one track.
     set above [$core yMax]
+    set gap 0.0
     foreach other $macros {
       set other_box [$other getBBox]
       if {$other ne $inst && [$other_box xMin] == [$box xMin] && [$other_box yMin] >= [$box yMax]} {
         set above [expr {min($above, [$other_box yMin])}]
+        set gap $::env(MACRO_STACK_GAP)
       }
     }
-    if {$above - [$box yMax] > 0.05 * $dbu} {
+    set short [expr {$above - [$box yMax] - $gap * $dbu}]
+    if {$short < -0.001 * $dbu || $short > 0.05 * $dbu} {
       fail "macro $name is [um [expr {$above - [$box yMax]}]] um short of the north edge or the macro above"
     }
 
