@@ -51,6 +51,13 @@ LIBERTY_FILES = $(foreach vt,R L,$(addprefix $(NLDM)/asap7sc7p5t_, \
                   SEQ_$(vt)VT_SS_nldm_220123.lib)) \
                 $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram_256x128.lib
 
+# The placed netlist may hold SLVT cells from the placement's setup repair,
+# so the equivalence check reads all three thresholds.
+EQ_LIBERTY_FILES = $(LIBERTY_FILES) $(addprefix $(NLDM)/asap7sc7p5t_, \
+                  AO_SLVT_SS_nldm_211120.lib.gz INVBUF_SLVT_SS_nldm_220122.lib.gz \
+                  OA_SLVT_SS_nldm_211120.lib.gz SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+                  SEQ_SLVT_SS_nldm_220123.lib)
+
 .PHONY: FORCE
 FORCE:
 
@@ -269,7 +276,7 @@ $(EQ_DIR)/verdict.txt: $(STAMPS)/equivalence.sha
 	  echo "  - ['in/3_place_functional.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: ilkley_cip"; \
 	  echo "verilog_design2_top: ilkley_cip"; \
-	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(foreach lib,$(LIBERTY_FILES),'$(lib)')))]"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(foreach lib,$(EQ_LIBERTY_FILES),'$(lib)')))]"; \
 	  echo "mode: replace"; \
 	  if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/findings.txt; \
 	    then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
