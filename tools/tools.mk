@@ -18,6 +18,7 @@
 #   make place-timing   setup timing by unit, functional mode, slow corner
 #   make equivalence    eqcheck of the placed netlist against the RTL
 #   make ci-place       all of the above but timing, as CI runs it
+#   make handoff        GDS, LEF, Liberty, netlists, SPEF, SDC, pin order
 
 FLOW_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD     ?= $(FLOW_ROOT)/build
@@ -293,6 +294,87 @@ $(EQ_DIR)/verdict.txt: $(STAMPS)/equivalence.sha
 	  if [ $$status -eq 0 ]; then mv verdict.new verdict.txt; else exit 1; fi
 
 comma := ,
+
+# ==================================================================== hand-off views
+
+# The views of the routed block in build/handoff, each from the final
+# database in a laypnr session of its own, read back by OpenROAD at the end.
+HANDOFF         = $(BUILD)/handoff
+HANDOFF_WORK    = $(REPORTS)/handoff
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_MODES   = func shift
+HANDOFF_VIEWS   = $(addprefix $(HANDOFF)/ilkley_cip,.gds .lef .v _nofill.v .pins \
+                    $(HANDOFF_MODES:%=_%.sdc) $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef))
+HANDOFF_RUN     = $(RUN) HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
+
+.PHONY: handoff
+handoff: $(REPORTS)/handoff_check.txt
+
+# the final database and its extraction, hashed once for every view
+$(STAMPS)/handoff_final.sha: $(RESULTS)/6_final.odb FORCE
+	$(call content,$@,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef)
+
+$(STAMPS)/handoff_gds.sha: $(VIEWS)/6_final.gds FORCE
+	$(call content,$@,$(VIEWS)/6_final.gds)
+$(HANDOFF)/ilkley_cip.gds: $(STAMPS)/handoff_gds.sha
+	@mkdir -p $(HANDOFF)
+	cp $(VIEWS)/6_final.gds $@
+	@test -s $@
+
+$(STAMPS)/handoff_pins.sha: $(VIEWS)/6_final.def FORCE
+	$(call content,$@,$(VIEWS)/6_final.def flow/pin_order.tcl)
+$(HANDOFF)/ilkley_cip.pins: $(STAMPS)/handoff_pins.sha
+	@mkdir -p $(HANDOFF)
+	tclsh $(FLOW_ROOT)/flow/pin_order.tcl $(VIEWS)/6_final.def $@
+	@test -s $@
+
+$(STAMPS)/handoff_layout.sha: $(STAMPS)/handoff_final.sha FORCE
+	$(call content,$@,$(STAMPS)/handoff_final.sha flow/handoff_layout.tcl flow/config.mk)
+$(HANDOFF)/ilkley_cip.lef $(HANDOFF)/ilkley_cip.v $(HANDOFF)/ilkley_cip_nofill.v &: $(STAMPS)/handoff_layout.sha
+	@mkdir -p $(HANDOFF)
+	rm -f $(HANDOFF)/ilkley_cip.lef $(HANDOFF)/ilkley_cip.v $(HANDOFF)/ilkley_cip_nofill.v
+	$(HANDOFF_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout > /dev/null
+	@for view in $(HANDOFF)/ilkley_cip.lef $(HANDOFF)/ilkley_cip.v $(HANDOFF)/ilkley_cip_nofill.v; do \
+	  test -s $$view || { echo "missing or empty: $$view"; exit 1; }; done
+
+# $(call handoff_corner,CORNER): parasitics and timing model at one corner
+define handoff_corner
+$(STAMPS)/handoff_$(1).sha: $(STAMPS)/handoff_final.sha FORCE
+	$$(call content,$$@,$(STAMPS)/handoff_final.sha flow/handoff_timing.tcl flow/config.mk flow/constraints/ilkley_cip.sdc,$(1))
+$(HANDOFF)/ilkley_cip_$(1).lib $(HANDOFF)/ilkley_cip_$(1).spef $(HANDOFF_WORK)/flat_$(1).txt &: $(STAMPS)/handoff_$(1).sha
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	rm -f $(HANDOFF)/ilkley_cip_$(1).lib $(HANDOFF)/ilkley_cip_$(1).spef $(HANDOFF_WORK)/flat_$(1).txt
+	$$(HANDOFF_RUN) HANDOFF_CORNER=$(1) RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl \
+	  RUN_LOG_NAME_STEM=handoff_$(1) > /dev/null
+	@for view in $(HANDOFF)/ilkley_cip_$(1).lib $(HANDOFF)/ilkley_cip_$(1).spef $(HANDOFF_WORK)/flat_$(1).txt; do \
+	  test -s $$$$view || { echo "missing or empty: $$$$view"; exit 1; }; done
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
+
+# $(call handoff_mode,MODE): constraints of one mode as read after the tree
+define handoff_mode
+$(STAMPS)/handoff_$(1).sha: $(STAMPS)/handoff_final.sha FORCE
+	$$(call content,$$@,$(STAMPS)/handoff_final.sha flow/handoff_sdc.tcl flow/config.mk flow/constraints/ilkley_cip.sdc,$(1))
+$(HANDOFF)/ilkley_cip_$(1).sdc: $(STAMPS)/handoff_$(1).sha
+	@mkdir -p $(HANDOFF)
+	rm -f $$@
+	$$(HANDOFF_RUN) HANDOFF_MODE=$(1) HANDOFF_SPEF=$(RESULTS)/6_final.spef RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_sdc.tcl \
+	  RUN_LOG_NAME_STEM=handoff_$(1) > /dev/null
+	@test -s $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
+
+# OpenROAD reads the views back; a failed check leaves no report behind.
+HANDOFF_FLAT = $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/flat_%.txt)
+$(STAMPS)/handoff_check.sha: $(HANDOFF_VIEWS) $(HANDOFF_FLAT) FORCE
+	$(call content,$@,$(HANDOFF_VIEWS) $(HANDOFF_FLAT) flow/handoff_check.tcl)
+$(REPORTS)/handoff_check.txt: $(STAMPS)/handoff_check.sha
+	@mkdir -p $(REPORTS)
+	rm -f $@
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  openroad -no_splash -exit $(FLOW_ROOT)/flow/handoff_check.tcl > $@.new 2>&1; \
+	  status=$$?; grep -E '^[A-Za-z0-9_-]+ +(pass|FAIL) |^mean-arrival|^model-note|^HANDOFF' $@.new; \
+	  if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
 
 # ==================================================================== CI
 
