@@ -454,7 +454,8 @@ package ilkley_tb_pkg;
     // A "picture W H CTU128" line, then one "cu" line per coding unit in decoding
     // order: tree x y w h luma_mode chroma_mode act coded_y coded_cb coded_cr
     // joint_mode joint_sign wait_idle, and optionally the coefficient style of
-    // fill_coefficients.
+    // fill_coefficients. A wait_idle of 2 holds the Cr header back as well, so
+    // that the Cb TB is alone in the block.
     function tb_segment load_cases(string path);
       int      file;
       string   line;
@@ -544,6 +545,9 @@ package ilkley_tb_pkg;
             end else if (cb != null) begin
               cb.wait_idle = 1;
             end
+          end
+          if (fields[13] == 2 && cr != null) begin
+            cr.wait_idle = 1;
           end
         end
       end
