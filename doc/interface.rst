@@ -237,7 +237,9 @@ Offset   Name            Access  Description
 =======  ==============  ======  ===========================================
 
 ``PIC_SIZE`` resets to 4096 by 2160 and ``CONFIG`` to 0. Both must be written
-only while no TB is in the block. ``STATUS`` holds 32 write-one-to-clear bits,
+only while no TB is in the block. The width and height are multiples of 8
+samples, as the standard requires of a picture's size (Versatile Video
+Coding, sequence parameter set semantics). ``STATUS`` holds 32 write-one-to-clear bits,
 all reserved and reading zero. A stall counter counts the cycles in which its
 loop has a TB waiting for the transform that the arbiter does not grant, and
 stops at its maximum, one cycle after the stall. A write to a stall counter sets it to the written value.
