@@ -1,6 +1,6 @@
-==========================================
+====================================
 R10 to R14 closing the routed layout
-==========================================
+====================================
 
 R10 rebuilt the layout of the RTL freeze from c1f64c7 for the whole
 sign-off, and gave R09's figures again. Its one setup miss and the router's
@@ -156,12 +156,71 @@ scheduler's offer condition and a reset term of the luma sequencer's clock
 gate) and five in the control draw. They pass sign-off's bar and are listed
 as open, since each should get a test that catches it.
 
+Whole sign-off on R14
+=====================
+
+R14 was built again from 5bd3d06, whose design files are those of 6b00dbd,
+at 4 threads, and gave the same cells and the same flow figures. The whole
+``signoff run signoff/ilkley_cip.toml -j 8 --record`` then ran on it in
+both modes (2 h 51 min) and ended in SIGNOFF OPEN, with 27 checks passed
+and only the listed size open:
+
+::
+
+  OPEN  size         1 of 2 items passed, 115 s
+          fail cells: 1.8019e+05 cells (at most 1.5e+05), buffers and ties aside
+  PASS  electrical   13 of 13 items passed, 3982 s
+  PASS  slack        45 of 45 items passed, 4024 s
+  PASS  drc          3 of 3 items passed, 5448 s
+  PASS  routing      5 of 5 items passed, 10221 s
+  figures: bench_ctu_cycles=5387 synth_cells=1.8085e+05 cell_area_um2=37025
+    power_mw=120.37 setup_slack_ns=0.006816 hold_slack_ns=0.008963
+  SIGNOFF OPEN ilkley_cip (not signed off): 27 passed; open: size; not
+    applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Sign-off's own figures on R14 agree with the flow's: worst setup
++6.8 ps at SS in the functional mode (``chroma_cr_ready`` into the
+prediction scheduler), worst hold +9.0 ps. The core clock's port registers
+lie within 13.9 ps of their mean arrival of 341.3 ps at SS, and the clock
+slew is at most 28.3 ps at TT. The static drop is 0.62% on VDD and 0.85% on
+VSS. The deck ran on 185 of the die's 925 windows, as in R13. The bench's
+runs took 45 s together while other runs shared the machine.
+
+Mutants
+=======
+
+Sign-off's draw left nine mutants alive on R13 and R14. The sequencing case
+file (9a37c02) now catches three of them: the prediction unit's busy term
+of one plane, the restart of a delayed line memory read, and the link's
+flag for the beat behind a waiting header. A run of ``--only
+lock,design,bench,mutants`` with it caught 26 of 30 in the whole draw and 18
+of 20 in the control draw. The other six stay listed, and no test was
+found for them within what the specification states:
+
+==========================================  ==============================================
+Mutant                                      Why no test exposes it
+==========================================  ==============================================
+transform coefficient table, entry 121      read only for a 512-point pass, which the
+                                            header cannot give (``log2h_m2`` is 0 to 4)
+reset term of a receiver FIFO row's gate    the row has no reset value and is read only
+                                            after a write; only power changes
+prediction scheduler's offer condition      the offer cannot change plane while the core
+                                            is not ready, since the core holds a job of
+                                            the plane that is in flight
+reset term of the luma sequencer's gate     the gate is then always open; only power
+                                            changes
+luma neighbour group 9 beat select          needs a TB 32 wide with 12 or 28 samples
+                                            above-right, which picture sizes that are
+                                            multiples of 8 never give
+luma neighbour group 18 upper half          written only for samples above-right of a TB
+                                            64 wide, which lie in a later unit
+==========================================  ==============================================
+
 Not checked here
 ================
 
-On R14 only the placement and electrical checks of sign-off were run again
-(``--only electrical,placement``), with the flow's stage report and the own
-checks, since the change reached only the placed and later databases. The
-other checks above are R13's. The flow's figures above come from its own timer, with the
-derates of the constraints, and the SRAMs' typical-only views make every
-figure that passes through an SRAM an estimate.
+The mutant figures with the sequencing case file come from a run of
+``--only lock,design,bench,mutants``, not from the whole sign-off, which
+ran before that file existed. The flow's figures above come from its own
+timer, with the derates of the constraints, and the SRAMs' typical-only
+views make every figure that passes through an SRAM an estimate.

@@ -3,39 +3,41 @@ Ilkley-CIP runs
 =================
 
 Each row is one run of the flow from committed files, at 8 threads (R07 and
-R11 to R14 at 4). Slack is setup at the slow corner in the functional mode: with ideal
+R11 to R15 at 4 ). Slack is setup at the slow corner in the functional mode: with ideal
 clocks at placement, and from extracted parasitics after routing, where hold
 is at the fast corner in both modes. Overflow counts the global router's
 tracks over its adjusted capacity, and DRC the detailed router's count. Area
 is that of the standard cells without taps and fill. Runs that decided
 something have a record beside this table.
 
-=====  ========  ==============  =========  ==========  =====  ========  ===  =========  ==========  ===========================
-Run    Commit    Stage reached   WNS (ps)   TNS (ns)    Hold   Overflow  DRC  Cells      Area (um2)  Record
-=====  ========  ==============  =========  ==========  =====  ========  ===  =========  ==========  ===========================
-R01    5f91519   synthesis       n/a        n/a         n/a    n/a       n/a  211,649    n/r         first_synthesis.rst
-R02    07e7a0c   placement       -164.4     -57.3       n/a    n/a       n/a  171,697    n/r         first_placement.rst
-R03    cad91ba   placement       -149.7     -65.1       n/a    n/a       n/a  171,566    n/r         first_placement.rst
-R04    b58922f   placement       -146.6     -16.3       n/a    n/a       n/a  181,543    n/r         placement_repipeline.rst
-R05    d9caf36   GDS             -8.5       -0.01       6.0    859       2    214,974    35,823      first_full_pass.rst
-R06    af8adc0   GDS             -26.5      -0.1        7.2    523       2    212,865    35,608      first_full_pass.rst
-R07    1c258be   placement       -60.2      -1.2        n/a    n/a       n/a  180,806    n/r         first_full_pass.rst
-R08    f0b1521   GDS             -27.4      -0.03       -26.1  406       2    218,210    37,180      first_full_pass.rst
-R09    d832d87   GDS             -29.2      -0.03       2.8    493       2    218,142    37,148      first_full_pass.rst
-R10    c1f64c7   GDS             -29.2      -0.03       2.8    493       2    218,142    37,148      routed_closure.rst
-R11    bf19c52   GDS             40.5       0           3.5    477       0    216,434    37,041      routed_closure.rst
-R12    see below GDS             11.9       0           -0.2   430       0    214,482    36,766      routed_closure.rst
-R13    3b590a4   GDS             11.9       0           9.7    430       0    214,779    36,790      routed_closure.rst
-R14    6b00dbd   GDS             6.9        0           10.3   424       0    216,369    37,025      routed_closure.rst
-=====  ========  ==============  =========  ==========  =====  ========  ===  =========  ==========  ===========================
+=====  =========  ==============  =========  ==========  =====  ========  ===  =========  ==========  ===========================
+Run    Commit     Stage reached   WNS (ps)   TNS (ns)    Hold   Overflow  DRC  Cells      Area (um2)  Record
+=====  =========  ==============  =========  ==========  =====  ========  ===  =========  ==========  ===========================
+R01    5f91519    synthesis       n/a        n/a         n/a    n/a       n/a  211,649    n/r         first_synthesis.rst
+R02    07e7a0c    placement       -164.4     -57.3       n/a    n/a       n/a  171,697    n/r         first_placement.rst
+R03    cad91ba    placement       -149.7     -65.1       n/a    n/a       n/a  171,566    n/r         first_placement.rst
+R04    b58922f    placement       -146.6     -16.3       n/a    n/a       n/a  181,543    n/r         placement_repipeline.rst
+R05    d9caf36    GDS             -8.5       -0.01       6.0    859       2    214,974    35,823      first_full_pass.rst
+R06    af8adc0    GDS             -26.5      -0.1        7.2    523       2    212,865    35,608      first_full_pass.rst
+R07    1c258be    placement       -60.2      -1.2        n/a    n/a       n/a  180,806    n/r         first_full_pass.rst
+R08    f0b1521    GDS             -27.4      -0.03       -26.1  406       2    218,210    37,180      first_full_pass.rst
+R09    d832d87    GDS             -29.2      -0.03       2.8    493       2    218,142    37,148      first_full_pass.rst
+R10    c1f64c7    GDS             -29.2      -0.03       2.8    493       2    218,142    37,148      routed_closure.rst
+R11    bf19c52    GDS             40.5       0           3.5    477       0    216,434    37,041      routed_closure.rst
+R12    see below  GDS             11.9       0           -0.2   430       0    214,482    36,766      routed_closure.rst
+R13    3b590a4    GDS             11.9       0           9.7    430       0    214,779    36,790      routed_closure.rst
+R14    6b00dbd    GDS             6.9        0           10.3   424       0    216,369    37,025      routed_closure.rst
+R15    see below  GDS             -15.0      -0.0        9.6    271       0    213,327    36,637      coefficient_pins.rst
+=====  =========  ==============  =========  ==========  =====  ========  ===  =========  ==========  ===========================
 
 Cells are those of synthesis for R01 to R04 and R07, and of the routed
 netlist from R05 on. n/r marks a figure that was not recorded. Placed slack
 of the routed runs: R06 -65.0 ps (TNS -8.5 ns), R08 and R09 -103.2 ps (TNS
 -4.6 ns), R11 -136.6 ps (TNS -5.7 ns), R12 and R13 +3.5 ps after the
 placement's setup repair, R14 -21.2 ps (TNS -0.2 ns) with the port cells
-held. R10 rebuilt R09's files unchanged for the whole
-sign-off and gave the same figures. R12 ran the placement repair of 15eab61
+held, R15 +5.5 ps. R10 rebuilt R09's files unchanged for the whole
+sign-off and gave the same figures, as did R14 rebuilt from 5bd3d06. R15
+moved the coefficient pins from 0f94feb and was not committed. R12 ran the placement repair of 15eab61
 before the routed timing ECO of 3b590a4 existed. From R10 on, every gcell
 edge over the adjusted capacity still had free tracks, so no edge was over
 its real capacity.
