@@ -31,6 +31,10 @@ proc result {target pass figure} {
   puts [format "%-13s %-4s %s" $target [expr {$pass ? "pass" : "FAIL"}] $figure]
 }
 
+proc um {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
 # ------------------------------------------------------------------ instances
 
 set cells      0
@@ -69,30 +73,30 @@ foreach inst [$block getInsts] {
 
 # ------------------------------------------------------------------ utilization
 
-# The flow sizes the core so that cells, scan flops, spares, taps and macros
-# fill FLOORPLAN_UTILIZATION percent of it when the floorplan stage ends. The
-# cells that later steps add carry the source TIMING and are left out of that
-# figure. Cells resized since keep their source, so sizing moves it a little.
+# The outline is the one sized at the RTL freeze for a starting utilization
+# of FLOORPLAN_UTILIZATION percent. A later netlist fills the same outline to
+# a different figure, which is reported and not judged. The cells that later
+# steps add carry the source TIMING and are left out of the starting figure.
 set core_area   [expr {double([$core dx]) * [$core dy]}]
 set starting    [expr {100.0 * ($all_area - $added_area) / $core_area}]
 set utilization [expr {100.0 * $all_area / $core_area}]
-result utilization [expr {abs($starting - $::env(FLOORPLAN_UTILIZATION)) <= 1.0}] \
-  [format "%.1f%% starting, wanted %s%%; %.1f%% with the cells of later steps, %.1f%% with fill" \
-    $starting $::env(FLOORPLAN_UTILIZATION) $utilization [expr {100.0 * ($all_area + $fill_area) / $core_area}]]
+puts [format "check_final: utilization %.1f%% starting (%s%% at the RTL freeze), %.1f%% with the cells of later steps, %.1f%% with fill" \
+  $starting $::env(FLOORPLAN_UTILIZATION) $utilization [expr {100.0 * ($all_area + $fill_area) / $core_area}]]
 
 # ------------------------------------------------------------------ outline
 
-# CORE_ASPECT_RATIO is height over width; the margins make the die a little
-# squarer than the core, well inside the tolerance.
+# The die must be exactly the outline of the RTL freeze (DIE_AREA), a
+# rectangle of 1.5:1 with its long side east-west.
+lassign $::env(DIE_AREA) want_x0 want_y0 want_x1 want_y1
 set outline   [expr {double([$die dx]) / [$die dy]}]
-set wanted    [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]
-set tolerance [expr {[info exists ::env(OUTLINE_TOLERANCE)] ? $::env(OUTLINE_TOLERANCE) : 0.02}]
+set same_die  [expr {abs([um [$die xMin]] - $want_x0) < 0.001 && abs([um [$die yMin]] - $want_y0) < 0.001 \
+                  && abs([um [$die xMax]] - $want_x1) < 0.001 && abs([um [$die yMax]] - $want_y1) < 0.001}]
 set rectangle [[$block getDieAreaPolygon] isRect]
-result outline [expr {$rectangle && abs($outline / $wanted - 1.0) <= $tolerance}] \
-  [format "%.3f:1 (%.1f x %.1f um, %s), core %.3f:1, wanted %.2f:1 long side east-west" \
-    $outline [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
-    [expr {$rectangle ? "rectangle" : "not a rectangle"}] \
-    [expr {double([$core dx]) / [$core dy]}] $wanted]
+result outline [expr {$rectangle && $same_die && abs($outline / 1.5 - 1.0) <= 0.02}] \
+  [format "%.1f x %.1f um (%s, %s), %.3f:1, wanted the freeze's %.1f x %.1f um at 1.5:1 long side east-west" \
+    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] \
+    [expr {$rectangle ? "rectangle" : "not a rectangle"}] [expr {$same_die ? "the freeze's outline" : "not the freeze's outline"}] \
+    $outline [expr {$want_x1 - $want_x0}] [expr {$want_y1 - $want_y0}]]
 
 # ------------------------------------------------------------------ threshold voltage
 

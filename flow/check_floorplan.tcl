@@ -45,12 +45,17 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   }
   set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-  if {abs($utilization - $::env(FLOORPLAN_UTILIZATION)) > 1.0} {
-    fail "utilization [format %.1f $utilization]% at the floorplan, not $::env(FLOORPLAN_UTILIZATION)%"
+  puts [format "utilization %.1f%% at the floorplan in the outline of the RTL freeze, which gave %s%%" \
+    $utilization $::env(FLOORPLAN_UTILIZATION)]
+  lassign $::env(DIE_AREA) want_x0 want_y0 want_x1 want_y1
+  foreach {edge want} [list xMin $want_x0 yMin $want_y0 xMax $want_x1 yMax $want_y1] {
+    if {abs([um [$die $edge]] - $want) > 0.001} {
+      fail "die $edge at [format %.3f [um [$die $edge]]] um, not the outline's $want um"
+    }
   }
-  set shape [expr {double([$core dx]) / [$core dy]}]
-  if {abs($shape * $::env(CORE_ASPECT_RATIO) - 1.0) > 0.02} {
-    fail "core is [format %.3f $shape]:1, not the aspect ratio asked"
+  set shape [expr {double([$die dx]) / [$die dy]}]
+  if {abs($shape / 1.5 - 1.0) > 0.02} {
+    fail "die is [format %.3f $shape]:1, not 1.5:1"
   }
 
   # ---------------------------------------------------------------- macros

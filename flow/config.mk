@@ -43,9 +43,12 @@ export ASYNC_INPUTS     = core_rst_n
 
 # ------------------------------------------------------------------ floorplan
 
+# The die is held to the outline of the RTL freeze, which gave the starting
+# utilization of 53% (spares and taps included) at that netlist. The core
+# keeps 2.16 um to the die, eight rows of taps' clearance, on every side.
+export DIE_AREA              = 0 0 364.66 244.559
+export CORE_AREA             = 2.16 2.16 362.448 242.19
 export FLOORPLAN_UTILIZATION = 53
-export CORE_ASPECT_RATIO     = 0.6667
-export CORE_MARGIN           = 2.16
 export PRE_FLOORPLAN_TCL     = $(FLOW_ROOT)/flow/floorplan.tcl
 
 # scan flops replace the plain ones once the netlist is in the floorplan

@@ -1,17 +1,16 @@
 # ============================================================================
-# floorplan.tcl : core size for the starting utilization
+# floorplan.tcl : starting utilization in the frozen outline
 # ============================================================================
 
-# The floorplan step sizes the core from the netlist's area alone. Scan flops,
-# spare cells and well taps come in later in the floorplan stage, so the
-# utilization asked of it is scaled down until all of them together fill
-# FLOORPLAN_UTILIZATION percent of the core, macros included.
+# The die and core are the outline of the RTL freeze (DIE_AREA, CORE_AREA).
+# This estimates what the netlist, its scan flops, the spares and the taps
+# will fill of that core once the floorplan stage ends, for the log.
 
 set block   [ord::get_db_block]
 set db      [ord::get_db]
 set dbu     [$block getDbUnitsPerMicron]
-set target  [expr {$::env(FLOORPLAN_UTILIZATION) / 100.0}]
-set aspect  $::env(CORE_ASPECT_RATIO)
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
 proc master_area {master} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -44,18 +43,12 @@ set spare_area [expr {$::env(SPARE_SHARE) / 100.0 * $instances * $set_area / $se
 # well taps, one each TAP_DISTANCE along every row and one at each end
 set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
 set row_height [expr {double([$tap_master getHeight]) / $dbu}]
-set core_area  [expr {($netlist_area + $scan_growth + $spare_area) / $target}]
-foreach pass {1 2} {
-  set width     [expr {sqrt($core_area / $aspect)}]
-  set rows      [expr {$width * $aspect / $row_height}]
-  set tap_count [expr {$rows * ($width / $::env(TAP_DISTANCE) + 2)}]
-  set tap_area  [expr {$tap_count * [master_area $tap_master]}]
-  set core_area [expr {($netlist_area + $scan_growth + $spare_area + $tap_area) / $target}]
-}
-
-set ::env(CORE_UTILIZATION) [format %.3f [expr {100.0 * $netlist_area / $core_area}]]
+set rows       [expr {($core_y1 - $core_y0) / $row_height}]
+set tap_count  [expr {$rows * (($core_x1 - $core_x0) / $::env(TAP_DISTANCE) + 2)}]
+set tap_area   [expr {$tap_count * [master_area $tap_master]}]
+set starting   [expr {100.0 * ($netlist_area + $scan_growth + $spare_area + $tap_area) / $core_area}]
 
 utl::report "Floorplan: netlist [format %.0f $netlist_area] um2, scan [format %.0f $scan_growth],\
   spares [format %.0f $spare_area], taps [format %.0f $tap_area], core [format %.0f $core_area] um2"
-utl::report "Floorplan: netlist utilization $::env(CORE_UTILIZATION)% for\
-  $::env(FLOORPLAN_UTILIZATION)% at the end of the stage"
+utl::report "Floorplan: starting utilization [format %.1f $starting]% in the outline of the RTL freeze,\
+  which gave $::env(FLOORPLAN_UTILIZATION)%"
