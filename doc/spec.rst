@@ -395,23 +395,26 @@ Unit            Plan        First synthesis  Largest parts
 total           57,000      171,566
 ==============  ==========  ===============  ======================================
 
-The design is three times the planned 50,000 cells. The transform needs
+The design is three times the 50,000 cells first planned. The transform needs
 four outputs per cycle and pass from dot products of up to 32 terms, and the
 prediction core needs four independent reads of up to 257 reference samples,
 because wide angles spread the lanes apart. ``LANES`` stays at 4. At three
 lanes the throughput table is met on paper, but a 4x4 pass takes two cycles
 per column and per row instead of one, which puts the L3 bound at about 20
 cycles against 16. At two lanes the ACT row of the throughput table fails as
-well. The size is an open item of this revision. At the RTL freeze
-(626456a) synthesis gives 181,158 cells: ``coef_rx`` 11,578, ``itx`` 76,542,
-``pred`` 91,651 and ``regs`` 1,365.
+well. The planned size is therefore corrected to 180,000 cells, the count of
+the four-lane design, and sign-off holds the netlist to 1.5 times that. At
+the RTL freeze (626456a) synthesis gives 181,158 cells: ``coef_rx`` 11,578,
+``itx`` 76,542, ``pred`` 91,651 and ``regs`` 1,365.
 
-The core is sized so that the netlist, the scan flops that replace its
-flops, the spare cells, the well taps and the macros fill 53% of it. With
-39,591 um2 of netlist (28,355 um2 of standard cells and 11,236 um2 of SRAM),
-3,145 um2 of scan growth, 450 um2 of spares and 406 um2 of taps, the core is
-82,216 um2. At 1.5:1 with the long side east-west that gives a core of
-351.2 um by 234.1 um and a die of 355.6 um by 238.5 um.
+The outline was sized at the RTL freeze so that the netlist, the scan flops
+that replace its flops, the spare cells, the well taps and the macros fill
+53% of the core, and it is held from then on. With 41,520 um2 of netlist
+(30,284 um2 of standard cells and 11,236 um2 of SRAM), 3,461 um2 of scan
+growth, 475 um2 of spares and 425 um2 of taps, the core is 360.3 um by
+240.0 um (86,480 um2) and the die 364.7 um by 244.6 um (89,181 um2), 1.49:1
+with the long side east-west. A later netlist fills the same outline to a
+different starting utilization, which the floorplan reports.
 
 The floorplan follows the data flow. The four transpose SRAMs stand upright
 in the northwest corner above the transform, and the six line memory SRAMs
