@@ -333,6 +333,87 @@ net, so that an SRAM is clocked with the registers around it. The routed
 tree is measured at SS, TT and FF in both modes: mean insertion delay,
 skew, the SRAMs' arrival and the port registers' spread from the mean.
 
+Clock gates
+-----------
+
+The design holds 1,110 clock gates. A gated clock has a rising edge exactly
+at those edges of its input clock that end a cycle in which the gate's
+enable is high. Every enable is the OR of the functional term below, the
+reset term of the gate's domain and ``scan_en``. The core reset term is the
+reset synchronizer's output low. It rises with the assertion of
+``core_rst_n`` and falls at the second ``core_clk`` edge after its release,
+so every core gate also passes the first two edges after the release. With
+``test_mode`` high the term follows ``core_rst_n``. The fabric reset term is ``fabric_rst_n``
+low. A fabric reset opens no core gate, and a core reset does not open the
+fabric gate. A gate whose input clock is itself gated runs only while that
+clock runs.
+
+The table gives each gate's functional term, with ``[*]`` standing for every
+index of a generate loop.
+
+================================================================  =====  ==============  ==============================================
+Instance                                                          Count  Input clock     Functional term
+================================================================  =====  ==============  ==============================================
+``u_coef_rx.u_unit_gate``                                         1      ``core_clk``    receiver busy: a beat in the link register, a
+                                                                                         job or coefficient FIFO head, a header in a
+                                                                                         chroma header stream, a job beat offered to
+                                                                                         the transform, or a stall flag set
+``u_coef_rx.g_loop[*].u_job_fifo.u_queue.g_row[*].u_row.u_gate``  21     receiver        write of that job FIFO row
+``u_coef_rx.g_loop[*].u_coef_fifo.g_row[*].u_row.u_gate``         48     receiver        write of that coefficient FIFO row
+``u_coef_rx.u_cb_stream.u_fifo.g_row[*].u_row.u_gate``            8      receiver        write of that Cb header stream row
+``u_coef_rx.u_cr_stream.u_fifo.g_row[*].u_row.u_gate``            8      receiver        write of that Cr header stream row
+``u_itx.u_clock_gate``                                            1      ``core_clk``    a job beat offered to the transform, or the
+                                                                                         transform busy in the previous cycle
+``u_itx.u_col.g_fill[*].u_clock_gate``                            8      transform       a coefficient beat accepted into that fill
+                                                                                         beat
+``u_itx.u_col.u_compute_gate``                                    1      transform       a column moved into the compute register
+``u_itx.u_stage.g_buffer[*].g_column[*].u_clock_gate``            64     transform       write of that staging word by the row loader
+                                                                                         or the column pass
+``u_itx.u_reorder.g_side[*].g_beat[*].g_half[*].u_clock_gate``    64     transform       write of that half beat
+``u_itx.u_act_inv.g_entry[*].u_clock_gate``                       32     transform       write of that ACT buffer entry (Y, t or R)
+``u_pred.u_gate``                                                 1      ``core_clk``    a chroma header or residual beat at the
+                                                                                         predictor's input, or a plane, descriptor
+                                                                                         queue, availability stage, ``recon`` or the
+                                                                                         scheduler busy
+``u_pred.g_plane[*].u_plane.u_edge.g_row[*].u_gate``              256    predictor       write of that left column row by a sample on a
+                                                                                         TB's right edge
+``u_pred.g_plane[*].u_plane.u_edge.g_diagonal[*].u_gate``         128    predictor       write of that corner by a capture at a
+                                                                                         hand-off or by a sample in the last row of a
+                                                                                         group of four rows
+``u_pred.g_plane[*].u_plane.u_large.g_top[*].u_gate``             64     predictor       write of that above group by ``recon``, by a
+                                                                                         line memory read or snoop, or by substitution
+``u_pred.g_plane[*].u_plane.u_small.g_top[*].u_gate``             8      predictor       the same for the small reference set
+``u_pred.g_plane[*].u_plane.u_large.g_left[*].u_gate``            256    predictor       write of that left position by ``recon``, by a
+                                                                                         copy from the left column, or by substitution
+``u_pred.g_plane[*].u_plane.u_small.g_left[*].u_gate``            32     predictor       the same for the small reference set
+``u_pred.u_core.u_core_gate``                                     1      predictor       a job offered to the prediction core, or the
+                                                                                         core busy
+``u_pred.u_core.u_pipe_gate``                                     1      predictor       the core pipeline holds work and advances
+``u_pred.u_core.u_refs.u_load_gate``                              1      predictor       a job accepted by the core
+``u_pred.u_core.u_refs.g_group_gate[*].u_gate``                   32     predictor       a job accepted, or the extension writing that
+                                                                                         group
+``u_pred.u_core.u_dc.u_control_gate``                             1      predictor       a DC job accepted, or a DC stage running
+``u_pred.u_core.u_dc.g_stage_gate[*].u_gate``                     5      predictor       that DC stage running
+``u_pred.u_seq_luma.u_gate``                                      1      predictor       a CCLM announcement, a unit end or a luma
+                                                                                         return beat waiting, or the luma sequencer
+                                                                                         busy
+``u_pred.u_seq_luma.u_neighbours.g_group[*].u_top_gate``          32     predictor       write of that above luma group by a return
+                                                                                         beat or a line memory word
+``u_pred.u_seq_luma.u_neighbours.g_group[*].u_left_gate``         32     predictor       write of that left luma group by a return beat
+``u_regs.u_file.u_pic_size_gate``                                 1      ``core_clk``    a crossing write to ``PIC_SIZE`` performed
+``u_regs.u_file.u_units_gate``                                    1      ``core_clk``    a 64x64 unit ended (``UNITS`` increments)
+``u_regs.u_fabric.u_rdata_gate``                                  1      ``fabric_clk``  an ``ID`` read accepted, or a core register
+                                                                                         read answered by the crossing
+================================================================  =====  ==============  ==============================================
+
+The three unit gates (``u_coef_rx.u_unit_gate``, ``u_itx.u_clock_gate`` and
+``u_pred.u_gate``) close once their unit is empty and its inputs are idle.
+The transform clock runs one cycle longer than its busy flag, because the
+flag reaches the gate through a register. Every other gate opens only for a
+write, an accepted job or a running stage. With the coefficient link, the
+luma return and the AHB bus quiet and every FIFO and pipeline empty, no gated
+clock has an edge unless a reset term or ``scan_en`` is high.
+
 Timing budgets
 ==============
 
