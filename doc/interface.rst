@@ -228,7 +228,7 @@ Offset   Name            Access  Description
 0x000    ``ID``          RO      0x494C4B01, fabric domain
 0x004    ``PIC_SIZE``    RW      picture width in samples (12:0), height (28:16)
 0x008    ``CONFIG``      RW      bit 0 CTU size (0 for 64, 1 for 128)
-0x00C    ``STATUS``      RW1C    sticky status, bits 31:0 reserved
+0x00C    ``STATUS``      RW1C    sticky status, bit 0 B0 only, others reserved
 0x010    ``STALL_Y``     RW      luma loop stall cycles
 0x014    ``STALL_CB``    RW      Cb loop stall cycles
 0x018    ``STALL_CR``    RW      Cr loop stall cycles
@@ -239,8 +239,7 @@ Offset   Name            Access  Description
 ``PIC_SIZE`` resets to 4096 by 2160 and ``CONFIG`` to 0. Both must be written
 only while no TB is in the block. The width and height are multiples of 8
 samples, as the standard requires of a picture's size (Versatile Video
-Coding, sequence parameter set semantics). ``STATUS`` holds 32 write-one-to-clear bits,
-all reserved and reading zero. A stall counter counts the cycles in which its
+Coding, sequence parameter set semantics). A stall counter counts the cycles in which its
 loop has a TB waiting for the transform that the arbiter does not grant, and
 stops at its maximum, one cycle after the stall. A write to a stall counter sets it to the written value.
 ``UNITS`` counts the 64x64 units whose last chroma beat has moved, modulo
@@ -249,6 +248,33 @@ stops at its maximum, one cycle after the stall. A write to a stall counter sets
 ``LAST_TB`` holds the last accepted header's ``comp`` (bits 1:0),
 ``log2w_m2`` (4:2), ``log2h_m2`` (7:5), ``cu_log2w_m2`` (10:8),
 ``cu_log2h_m2`` (13:11) and ``tree`` (15:14). Its other bits read zero.
+
+``STATUS`` holds 32 write-one-to-clear bits. In revision A0 every bit is
+reserved, reads zero and ignores writes. Revision B0 gives bit 0 a function,
+as the table below shows, and leaves bits 31:1 reserved.
+
+=====  ===============  =====  ==============================================
+Bit    Name             Reset  Set when
+=====  ===============  =====  ==============================================
+0      ``TREE_SIZE``    0      B0 only: the receiver accepts a TB header with
+                               ``tree`` not 0 and ``cu_log2w_m2`` or
+                               ``cu_log2h_m2`` of 5 or more
+31:1   reserved         0      never
+=====  ===============  =====  ==============================================
+
+A dual tree starts below the 64x64 split, so such a header is not
+conformant. The block still processes its TB as any other. A header is
+accepted when ``LAST_TB`` takes it, and ``TREE_SIZE`` is set one core cycle
+later. A transfer that starts after a read of ``LAST_TB`` has returned the
+header therefore sees the bit set. The bit stays set until a write of 1 to
+bit 0 is performed in the core domain. A write of 0 to bit 0 leaves it as it
+is. When a set and a clearing write meet in one core cycle, the set wins and
+the bit reads 1 afterwards, so that no header is missed.
+
+A core reset clears ``TREE_SIZE``, also when the header was accepted in the
+last cycle before the reset. A fabric reset leaves it as it is. A clearing
+write caught by a fabric reset may or may not be performed, as the section
+on resets states for every core access.
 
 Where an AHB write and a counter increment meet in one cycle, the write wins
 and the increment is lost.

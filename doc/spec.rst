@@ -531,3 +531,84 @@ point lies within 20 um of one. Each cluster holds NAND, NOR, inverter,
 AND-OR (the kit has no multiplexer cell), buffer and scan flop cells. Spare
 flops are on ``core_clk`` and on the scan chains. Signals route on M2 to M7,
 so every cell pin is reached through a V1.
+
+Revision B0
+===========
+
+Revision B0 is A0 with two changes made from spare cells on V1 and the
+layers above. Each change can be taken alone. The RTL of A0 stays as it is,
+and each change is kept as a patch to it in ``eco/``, with the reference
+model.
+
+======  ===========================================  ==========================
+Change  Function                                     Patch
+======  ===========================================  ==========================
+1       the arbiter grants first the luma loop when  ``change1_arbiter.patch``
+        a stalled chroma TB waits for it
+2       ``STATUS`` bit 0 flags a dual-tree CU of     ``change2_status.patch``
+        width or height 128
+======  ===========================================  ==========================
+
+Change 1, transform grant
+-------------------------
+
+The change uses state that A0 already registers beside the arbiter in
+``seq_dep``, so that the grant path gains only the last selection.
+
+A loop is stalled in a cycle when its stall flag is set, that is, when its
+head TB was waiting for the transform in the cycle before and was not
+granted. A chroma TB of the ACT unit that is being streamed does not stall
+its loop. A stalled chroma loop's head TB depends on the luma loop when its
+luma wait count is not zero. The count holds the luma grants still due under
+the CCLM rule and the joint Cb-Cr rule of the transform arbitration, and it
+is taken from the head's own registers, because the head of a stalled loop
+is always stored in the loop's job FIFO. The luma loop is favoured in a
+cycle in which the head TB of at least one stalled chroma loop depends on it.
+
+When the luma loop is favoured and its head TB is eligible, the arbiter
+grants the luma loop. Otherwise it grants by A0's round robin. A favoured
+grant is the last grant for the round robin, as any other grant is. Inside an
+ACT unit the arbiter follows the unit, as in A0, and favour has no effect.
+
+Only the luma loop can be favoured, so no order among favoured loops is
+needed. The other waits of the ordering rules favour no loop, for the
+following reasons.
+
+* Merged order. When both chroma loops hold a head TB, the later one in the
+  merged order waits for the earlier one, so at most one chroma loop is
+  eligible. Favouring the chroma loop that another chroma TB waits for could
+  only pass the luma loop. Two chroma loops that alternate with coded TBs and
+  no CCLM or joint TB would then hold the luma loop off for as long as the
+  stream keeps them alternating.
+* ACT. A luma TB that leads an ACT unit waits for the earlier chroma TBs, and
+  while it waits it is not eligible. The chroma loop that it waits for is
+  then the only eligible loop.
+
+The change never grants a loop that is not eligible, and it grants a loop in
+every cycle in which A0 would grant one. The eligibility rules are those of
+A0, so every granted residual still drains, and the arbiter cannot deadlock.
+
+No loop waits without bound. An eligible luma TB is passed by at most two
+chroma grants, as in A0, since favour only moves the luma loop forward. An
+eligible chroma TB competes only with the luma loop, and the luma loop is
+favoured only by the head of the other chroma loop, which cannot be granted
+before the eligible TB and whose luma wait count falls by one at each luma
+grant. That count starts at no more than the luma job FIFO's depth of 8. An
+eligible chroma TB is therefore passed by at most nine luma grants, eight
+favoured and one by the round robin, against one in A0.
+
+Change 2, header size status
+----------------------------
+
+A dual tree starts below the 64x64 split of the CTU, so no dual-tree CU is
+128 samples wide or high. In B0 ``STATUS`` bit 0 is set when the receiver
+takes a TB header whose ``tree`` field is not 0 and whose ``cu_log2w_m2`` or
+``cu_log2h_m2`` is 5 or more. The bit is sticky, cleared by writing 1, and
+specified in the interface document. The block processes such a TB as any
+other.
+
+The header's fields are read from ``LAST_TB``, which the receiver already
+registers, one cycle after it loads. A spare flop on ``core_clk`` beside the
+register file registers the load strobe, since the receiver lies across the
+die from the register file. The status flop, its clearing write and its read
+path through the register crossing are those of A0.
