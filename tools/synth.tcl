@@ -9,7 +9,7 @@
 lassign $argv out_dir file_list
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # ------------------------------------------------------------------ libraries
 

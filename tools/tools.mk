@@ -9,6 +9,7 @@
 #   make synth          gatesyn netlist and cells by unit
 #   make floorplan      layout flow to the floorplan (laypnr)
 #   make place          layout flow through placement and its setup repair
+#   make placed         layout flow to PLACED_STAGE, and its DEF
 #   make cts            clock tree, timing repair after it
 #   make global-route   global routing with its repair
 #   make route          detailed routing, timing ECO and filler cells
@@ -17,7 +18,7 @@
 #   make place-checks   constraints, macros, supplies, floorplan and scan
 #   make place-timing   setup timing by unit, functional mode, slow corner
 #   make equivalence    eqcheck of the placed netlist against the RTL
-#   make ci-place       all of the above but timing, as CI runs it
+#   make ci-place       synth, placed, place-checks and equivalence, as CI runs them
 #   make handoff        GDS, LEF, Liberty, netlists, SPEF, SDC, pin order
 
 FLOW_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -63,11 +64,12 @@ EQ_LIBERTY_FILES = $(LIBERTY_FILES) $(addprefix $(NLDM)/asap7sc7p5t_, \
 FORCE:
 
 # $(call content,STAMP,FILES,WORDS): rewrite STAMP only when the content of
-# FILES or the words differ from the last run
+# FILES or the words differ from the last run. The new hash goes to a file
+# named by the shell's process, since CI runs several makes on one build.
 define content
 	@mkdir -p $(dir $(1))
-	@{ echo '$(strip $(3))'; cd $(FLOW_ROOT) && cat $(2); } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@new=$(1).$$$$.new; { echo '$(strip $(3))'; cd $(FLOW_ROOT) && cat $(2); } | sha256sum > $$new; \
+	  if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 # ==================================================================== synthesis
@@ -81,7 +83,7 @@ $(STAMPS)/synth.sha: FORCE
 $(SYNTH_DIR)/ilkley_cip.v: $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
 	cd $(FLOW_ROOT) && printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
-	cd $(FLOW_ROOT) && FLOW_HOME=$(FLOW_HOME) FLOW_ROOT=$(FLOW_ROOT) LIBERTY_FILES="$(LIBERTY_FILES)" \
+	cd $(FLOW_ROOT) && FLOW_HOME=$(FLOW_HOME) FLOW_ROOT=$(FLOW_ROOT) LIBERTY_FILES="$(LIBERTY_FILES)" THREADS=$(THREADS) \
 	  $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_DIR)/files.f > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
@@ -150,9 +152,15 @@ $(VIEWS)/%.def: $(RESULTS)/%.odb
 	EXPORT_DB=$< EXPORT_DIR=$(VIEWS) $(LAYPNR) -threads $(THREADS) -exit $(FLOW_ROOT)/tools/export.tcl \
 	  > $(VIEWS)/$*.export.log 2>&1 || { tail -5 $(VIEWS)/$*.export.log; exit 1; }
 
-.PHONY: floorplan place
+.PHONY: floorplan place placed
 floorplan: $(RESULTS)/2_floorplan.odb $(VIEWS)/2_floorplan.def
 place: $(RESULTS)/3_place.odb $(VIEWS)/3_place.def
+
+# The stage that the placement checks, the equivalence check and the early
+# sign-off read. CI takes the detailed placement (3_5_place_dp), the first
+# legal one, and leaves out the setup repair, whose timing it doesn't judge.
+PLACED_STAGE ?= 3_place
+placed: $(RESULTS)/$(PLACED_STAGE).odb $(VIEWS)/$(PLACED_STAGE).def
 
 # ==================================================================== clock tree, routing, GDS
 
@@ -237,12 +245,12 @@ stage-report:
 RUN = $(ORFS) run
 
 .PHONY: place-checks
-place-checks: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
-	$(foreach mode,func shift layout,$(RUN) SDC_MODE=$(mode) CHECK_DB=$(RESULTS)/3_place.odb \
+place-checks: $(RESULTS)/2_floorplan.odb $(RESULTS)/$(PLACED_STAGE).odb
+	$(foreach mode,func shift layout,$(RUN) SDC_MODE=$(mode) CHECK_DB=$(RESULTS)/$(PLACED_STAGE).odb \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow_$(mode) &&) true
 	$(RUN) CHECK_STAGE=floorplan CHECK_DB=$(RESULTS)/2_floorplan.odb \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
-	$(RUN) CHECK_STAGE=place CHECK_DB=$(RESULTS)/3_place.odb \
+	$(RUN) CHECK_STAGE=place CHECK_DB=$(RESULTS)/$(PLACED_STAGE).odb \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_place
 
 .PHONY: place-timing
@@ -262,19 +270,19 @@ EQ_DIR = $(shell mkdir -p $(BUILD)/equivalence && cd $(BUILD)/equivalence && pwd
 .PHONY: equivalence
 equivalence: $(EQ_DIR)/verdict.txt
 
-$(STAMPS)/equivalence.sha: $(RESULTS)/3_place.odb $(SYNTH_DIR)/ilkley_cip.v FORCE
-	$(call content,$@,$(RESULTS)/3_place.odb $(RTL_FILES) tools/export.tcl,$(RTL_FILES))
+$(STAMPS)/equivalence.sha: $(RESULTS)/$(PLACED_STAGE).odb $(SYNTH_DIR)/ilkley_cip.v FORCE
+	$(call content,$@,$(RESULTS)/$(PLACED_STAGE).odb $(RTL_FILES) tools/export.tcl,$(PLACED_STAGE) $(RTL_FILES))
 
 $(EQ_DIR)/verdict.txt: $(STAMPS)/equivalence.sha
 	rm -rf $(EQ_DIR)/in $(EQ_DIR)/verdict.txt && mkdir -p $(EQ_DIR)/in
-	EXPORT_DB=$(RESULTS)/3_place.odb EXPORT_DIR=$(EQ_DIR)/in EXPORT_EQUIVALENCE=1 \
+	EXPORT_DB=$(RESULTS)/$(PLACED_STAGE).odb EXPORT_DIR=$(EQ_DIR)/in EXPORT_EQUIVALENCE=1 \
 	  $(LAYPNR) -threads $(THREADS) -exit $(FLOW_ROOT)/tools/export.tcl > $(EQ_DIR)/export.log 2>&1
 	cd $(FLOW_ROOT) && $(GATESYN) ref --top ilkley_cip $(addprefix --lib ,$(LIBERTY_FILES)) --remove-port scan_out \
 	  --findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/3_place_functional.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/$(PLACED_STAGE)_functional.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: ilkley_cip"; \
 	  echo "verilog_design2_top: ilkley_cip"; \
 	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(foreach lib,$(EQ_LIBERTY_FILES),'$(lib)')))]"; \
@@ -379,4 +387,4 @@ $(REPORTS)/handoff_check.txt: $(STAMPS)/handoff_check.sha
 # ==================================================================== CI
 
 .PHONY: ci-place
-ci-place: synth place place-checks equivalence
+ci-place: synth placed place-checks equivalence
