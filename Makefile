@@ -22,12 +22,13 @@ bench:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 # Constraints and taps of the placed design before routing.
-early: $(VIEWS)/3_place.def
-	$(SIGNOFF) run $(CONFIG) --early $(VIEWS)/3_place.def --out $(BUILD)/signoff/early
+early: $(VIEWS)/$(PLACED_STAGE).def
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --early $(VIEWS)/$(PLACED_STAGE).def --out $(BUILD)/signoff/early
 
 # ------------------------------------------------------------------ CI
 
-ci: bench ci-place early
+ci:
+	.ci/run
 
 # ------------------------------------------------------------------ sign-off
 
