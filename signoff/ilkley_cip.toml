@@ -108,3 +108,46 @@ reason = "the line memory's write ready is its reset alone, so it is high whenev
 module = "recon"
 text   = ["if (job_count == 2'd1) begin"]
 reason = "each plane hands a TB to prediction only after its previous TB has left recon, so the queue holds at most one TB per plane and never takes a push while full"
+
+# ---------------------------------------------------------------- planted faults
+
+# Each fault damages a built file of its copy in place, and the check reads
+# it as it stands (AS_BUILT=1) rather than rebuilding it.
+[[fault]]
+name    = "turned_sram"
+build   = "make fault-turned-macro"
+command = "make floorplan-check AS_BUILT=1 THREADS=1"
+says    = "stands R180, not upright with its pins to the side"
+needs   = ["build/layout/results/asap7/ilkley_cip/base/2_floorplan.odb"]
+
+[[fault]]
+name    = "pin_off_edge"
+build   = "python3 tests/faults/damage_def.py build/views/6_final.def pin chroma_cb_valid west"
+command = "make final-checks AS_BUILT=1 THREADS=1"
+says    = "pin chroma_cb_valid lies on the west edge, not the east edge"
+
+[[fault]]
+name    = "slow_clock_leaf"
+build   = "python3 tests/faults/damage_def.py build/views/6_final.def cell 'clkbuf_leaf_1_clock_trunk_*' HB1xp67_ASAP7_75t_R"
+command = "make clock-report AS_BUILT=1 CLOCK_DEF=build/views/6_final.def THREADS=1"
+says    = "ps over the 80 ps target"
+needs   = ["build/layout/results/asap7/ilkley_cip/base/6_final.spef"]
+
+[[fault]]
+name    = "broken_chain"
+build   = "python3 tests/faults/damage_netlist.py build/views/6_final.v pin spare_0_13 SI spare_0_low"
+command = "make scan-check-final AS_BUILT=1 THREADS=1"
+says    = "broken after"
+needs   = ["build/views/6_final.v"]
+
+[[fault]]
+name    = "falling_edge_scan_flop"
+build   = "python3 tests/faults/damage_netlist.py build/views/6_final.v master spare_0_13 SDFLx1_ASAP7_75t_R"
+command = "make scan-check-final AS_BUILT=1 THREADS=1"
+says    = "SCAN FAIL"
+needs   = ["build/views/6_final.v"]
+
+[[fault]]
+patch   = "tests/faults/xcheck_fabric_reset.patch"
+command = "make xcheck"
+says    = "hreadyout unknown"
