@@ -264,7 +264,10 @@ place-timing: $(RESULTS)/3_place.odb
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
 # in the real folder with its inputs one below. The reference lacks the scan
-# outputs and the netlist is compared with scan_en held low.
+# outputs and the netlist is compared with scan_en held low. The budget is
+# eqcheck's default of two hours. Each engine gets a share of it, and on a
+# loaded machine, with one hour and two threads, the register search passed
+# its share and left the verdict open.
 EQ_DIR = $(shell mkdir -p $(BUILD)/equivalence && cd $(BUILD)/equivalence && pwd -P)
 
 .PHONY: equivalence
@@ -295,7 +298,7 @@ $(EQ_DIR)/verdict.txt: $(STAMPS)/equivalence.sha
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 3600"; \
+	  echo "budget_wall_s: 7200"; \
 	} > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; grep 'Verdict' eqcheck.log | tail -1 | tee verdict.new; \
