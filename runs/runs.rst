@@ -41,3 +41,6 @@ moved the coefficient pins from 0f94feb and was not committed. R12 ran the place
 before the routed timing ECO of 3b590a4 existed. From R10 on, every gcell
 edge over the adjusted capacity still had free tracks, so no edge was over
 its real capacity.
+
+The time of CI on a clean clone, and the faults planted to show that each
+own check fails on a bad input, are recorded in ci_time.rst.

@@ -1,0 +1,165 @@
+==============================================
+CI time on a clean clone, and planted faults
+==============================================
+
+1 CI time
+=========
+
+CI (``.ci/run``) runs the sign-off's lock, design, bench, mutant and
+coverage checks beside the flow through placement, then the early sign-off,
+the equivalence check of the placed netlist and the placement checks. The
+specification aims at 20 minutes. The runs below started from an empty
+build folder: C1 at 3fefdd8, before the change, in the working tree, and C2
+at fb26c59 and C3 at 429582d on clean clones with an empty ``HOME``, as CI
+runs them. Each ran on the shared 15-core machine beside other layout runs,
+so the times are upper bounds. The one-minute load average lay between 5
+and 29 during C1, between 11.5 and 30.9 (mean 24.0) during C2, and between
+8.0 and 39.5 (mean 21.2) during C3.
+
+1.1 Step times
+--------------
+
+The table gives the start and end of each step in seconds from the start
+of the run. A step ends where CI collected it, so the bench of C3 may have
+ended before 1151 s.
+
+====================================  ============  ============  ============
+Step                                  C1            C2            C3
+====================================  ============  ============  ============
+cores, bench and flow                 4 and 4       9 and 6       9 and 6
+synthesis                             0 to 34       0 to 46       0 to 50
+flow to detailed placement and DEF    34 to 241     46 to 258     50 to 248
+setup repair and its DEF              241 to 338    not run       not run
+placement checks                      338 to 371    258 to 294    248 to 284
+equivalence of the placed netlist     371 to 519    258 to 443    248 to 1004
+early sign-off                        519 to 1335   258 to 961    248 to 1151
+bench, coverage and mutants           0 to 1335     0 to 1000     0 to 1151
+mutants alone (sign-off's figure)     1321          998           1033
+whole run                             1335          1000          1151, failed
+====================================  ============  ============  ============
+
+1.2 Cause
+---------
+
+In C1 the two halves of CI ended together. The early sign-off took 816 s
+and started only after the setup repair, the placement checks and the
+equivalence check had run in turn. Its time goes to six timing sessions of
+one thread each (both modes at SS, TT and FF, about 7 minutes) and then two
+audits of the exceptions at SS (about 6 minutes), which the sign-off
+command sets. On the other side the mutants took 1321 s on four cores.
+
+1.3 Fix
+-------
+
+CI now stops the flow at detailed placement (``PLACED_STAGE=3_5_place_dp``)
+and leaves out the setup repair, which serves timing that CI doesn't judge.
+Global placement alone is not enough, because its cells are off their rows
+and the placement checks then fail. On C1's ``3_3_place_gp.odb`` the check
+of the functional mode found three failures, the legality of the placement
+and the connection of each supply to the grid
+(``check_flow (func): 3 failures``).
+
+The same checks passed on ``3_5_place_dp.odb``, and the equivalence check
+proves its netlist, the last of CI's flow, equal to the RTL (exit 0 in
+C2). ``make place`` still runs the repair for the rest of the flow.
+
+The early sign-off, the equivalence check and the placement checks then run
+side by side on that stage, so the early sign-off starts at 258 s instead of
+519 s. The flow takes six cores through placement and hands them to the
+early sign-off, and the bench's sign-off run takes the other nine from the
+start (``-j 9`` of the 15 that ``nproc`` gives, or of ``THREADS`` where it is
+set). The three makes share one build, so the make include now writes each
+stamp through a temporary file of its own process.
+
+The bench's runs, the mutants and the coverage are unchanged. The sign-off
+command builds the bench four times in Verilator (bench, two coverage
+builds, mutants) and passes an empty ``OBJCACHE`` to each build, so no
+compiled object is shared between them.
+
+1.4 Equivalence in C3
+---------------------
+
+C3 failed on the equivalence check alone, on the same netlist that passed
+in C2 and in the working tree (the placed netlists and the reference were
+equal byte for byte). At two threads and a load average of up to 39, the
+equivalence tool left out its register search about 300 s in, as past its
+share of time, memory or disk, and ended at 756 s with no answer (exit 2).
+
+CI now gives the equivalence check four cores, as before the change, and
+its budget is the equivalence tool's default of two hours instead of one,
+since each of its searches gets a share of that budget. The check then
+passed in the working tree in 118 s at a load average of about 15. This
+setting has not run on a clean clone.
+
+1.5 Not checked
+---------------
+
+No run was made on an idle machine. C1 ran in the working tree rather than
+a clean clone. The lock check had nothing to compare in C2 and C3, since a
+clone in ``/tmp`` has no locked files beside it, and passed in C1.
+
+2 Planted faults
+================
+
+Each check that the project writes was run once on a bad input, as a
+``[[fault]]`` of ``signoff/ilkley_cip.toml``. The check reads its damaged
+input as it stands (``AS_BUILT=1``), so nothing is rebuilt in the copy.
+``signoff run signoff/ilkley_cip.toml --only faults -j 3`` planted each
+fault in a copy of the project and its build, and ran each command on a
+clean copy too, where every check passed. The build held the routed A0
+database (``6_final.def``, ``6_final.v`` and ``6_final.spef``) and the
+floorplan database of C1. The result was ``PASS faults 6 of 6 items passed,
+251 s``.
+
+The faults are listed in the table.
+
+==========================  ====================  ==============================================
+Fault                       Check                 Bad input
+==========================  ====================  ==============================================
+``turned_sram``             floorplan check       the first transpose SRAM of ``2_floorplan.odb``
+                                                  turned to R180 about its centre
+``pin_off_edge``            final-layout check    ``chroma_cb_valid`` moved to the west edge in
+                                                  ``6_final.def``
+``slow_clock_leaf``         clock report          the core clock's leaf buffer
+                                                  ``clkbuf_leaf_1_clock_trunk_*`` swapped for
+                                                  HB1xp67 in ``6_final.def``, which delays the
+                                                  clock pins of its registers
+``broken_chain``            scan shift run        the scan input of the spare flop
+                                                  ``spare_0_13`` tied to the spares' low net in
+                                                  ``6_final.v``
+``falling_edge_scan_flop``  scan shift run        ``spare_0_13`` given the falling-edge scan flop
+                                                  SDFLx1, which the trace accepts
+``xcheck_fabric_reset``     four-state run        ``tests/faults/xcheck_fabric_reset.patch``
+                                                  drops the reset of the AHB response registers
+==========================  ====================  ==============================================
+
+The failing lines, in the order of the table:
+
+::
+
+  FAIL macro u_itx/u_tpose.g_slot\[0\].u_sram.u_ram stands R180, not upright with its pins to the side
+  pin-edges     FAIL 1 of 470 signal pins off their edge, layer or place: pin chroma_cb_valid lies on the west edge, not the east edge
+  MISS func SS: skew 197.7 ps over the 80 ps target
+  scan: chain 0: broken after 5874 flops from the scan output, at spare_0_6/L (TIELOx1_ASAP7_75t_R)
+  scan: chain 0 behaves as 5987 flops not inverting
+  SCAN FAIL
+  xcheck: hreadyout unknown in 200 samples, the last at 518.750 ns
+
+The slow leaf moved the clock report at SS in the functional mode as the
+next table shows.
+
+=================================  ==========  ==========
+Figure (ps)                        A0          slow leaf
+=================================  ==========  ==========
+mean register insertion            349.9       350.0
+latest register arrival            371.1       528.9
+skew                               39.9        197.7
+worst clock slew                   71.9        445.7
+=================================  ==========  ==========
+
+The pin fault exercises the pin-edge part of ``flow/check_floorplan.tcl``
+too, which the final-layout check runs in a session of its own. The
+final-layout check's other targets (utilization, outline, SLVT share,
+spares, signal layers) and the clock report's slew limit have no planted
+fault here. The constraints set no slew limit on clock paths, so the report
+prints that limit as none and judges no slew.
