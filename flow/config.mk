@@ -90,6 +90,18 @@ export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# The placer swells cells until routing demand falls to this share of the
+# capacity. At its default of 1.0 the prediction region's angle selects left
+# no room for the repair, tree and hold buffers that come after, and global
+# routing overflowed there by 424 tracks.
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.8
+
+# The coefficient link's registers stay in a region of the core's southwest
+# corner (x0 y0 x1 y1 in um from the core's corner), beside the coef_ pins,
+# which the pin placement then puts next to them.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/flow/regions.tcl
+export LINK_REGION           = 0 0 20 40
+
 # eight core chains and one fabric chain, as the scan ports number them
 export SCAN_CHAINS           = core_clk:8 fabric_clk:1
 
