@@ -119,7 +119,7 @@ $(eval $(call stage,2_1_floorplan,$(RESULTS)/1_synth.odb,flow/floorplan.tcl flow
 $(eval $(call stage,2_2_floorplan_macro,$(RESULTS)/2_1_floorplan.odb,flow/macros.tcl))
 $(eval $(call stage,2_3_floorplan_tapcell,$(RESULTS)/2_2_floorplan_macro.odb,flow/spares.tcl flow/spare_reach.tcl))
 $(eval $(call stage,2_4_floorplan_pdn,$(RESULTS)/2_3_floorplan_tapcell.odb,flow/pdn.tcl))
-$(eval $(call stage,3_1_place_gp_skip_io,$(RESULTS)/2_4_floorplan_pdn.odb,))
+$(eval $(call stage,3_1_place_gp_skip_io,$(RESULTS)/2_4_floorplan_pdn.odb,flow/regions.tcl))
 $(eval $(call stage,3_2_place_iop,$(RESULTS)/3_1_place_gp_skip_io.odb,flow/pins.tcl))
 $(eval $(call stage,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb,flow/scan_stitch.tcl))
 $(eval $(call stage,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb,))
