@@ -509,6 +509,31 @@ south edge, with ``core_clk`` at the southwest corner. Signals route on M2 to
 M7. The grid has follow-pin rails on M1 and M2, straps on M5 and M6, a mesh on
 M7 with the supply pins, and M5 straps over each SRAM's M4 supply pins.
 
+The coefficient link's registers (149 cells) are placed in a region of 20 um
+by 40 um at the core's southwest corner, and the ``coef_`` pins are placed
+beside them at the south end of the west edge. Without the region the
+placer pulled the link to the receiver's centre of gravity, 140 um east of
+its pins, because the receiver's FIFOs, header decoder and arbiter feed the
+transform and the prediction region. The link's data then crossed under the
+transform and came back. With the region the rest of the receiver follows
+its input west, and the paths from the pins gain about 90 ps, as the table
+shows (placement, slow corner, ideal clocks, same settings otherwise).
+
+==========================================  ==============  ===========
+Figure                                      Without region  With region
+==========================================  ==============  ===========
+link registers, distance from their pins    149 um          28 um
+receiver's centre of gravity                (161, 36) um    (88, 25) um
+worst slack, pins to link registers         98.7 ps         187.4 ps
+worst slack, link registers onwards         95.1 ps         74.1 ps
+global routing overflow                     5 tracks        2 tracks
+==========================================  ==============  ===========
+
+The placer spreads cells until the routing demand that it estimates falls to
+0.8 of the capacity. The prediction region's angle selects are the most
+crowded part of the die, and at the placer's own aim of 1.0 the cells that
+repair, the clock tree and hold padding add later had no room there.
+
 Metal-only respin provisions
 ============================
 
