@@ -84,12 +84,18 @@ in C2 and in the working tree (the placed netlists and the reference were
 equal byte for byte). At two threads and a load average of up to 39, the
 equivalence tool left out its register search about 300 s in, as past its
 share of time, memory or disk, and ended at 756 s with no answer (exit 2).
+A whole sign-off of another build started during C3, and half an hour
+later held about 30 GB of the machine's 47 GB. The tool does not say which
+share ran out.
 
 CI now gives the equivalence check four cores, as before the change, and
 its budget is the equivalence tool's default of two hours instead of one,
 since each of its searches gets a share of that budget. The check then
 passed in the working tree in 118 s at a load average of about 15. This
-setting has not run on a clean clone.
+covers a shortage of time only. A later run in the working tree, after
+main's placement changes were merged, was killed by the kernel when the
+machine ran out of memory, with no verdict. The setting has not run on a
+clean clone.
 
 1.5 Not checked
 ---------------
