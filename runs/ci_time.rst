@@ -104,6 +104,14 @@ No run was made on an idle machine. C1 ran in the working tree rather than
 a clean clone. The lock check had nothing to compare in C2 and C3, since a
 clone in ``/tmp`` has no locked files beside it, and passed in C1.
 
+All three runs predate the merge of main's placement changes (542314c),
+which add placement regions and a routability aim. After the merge, in the
+working tree at four threads, the flow reached detailed placement in 177 s
+and the placement checks and the early sign-off's tap check passed. The
+early sign-off's timing part and the equivalence check did not finish, since
+the machine ran out of memory and processes were killed, so CI's time after
+the merge is not measured.
+
 2 Planted faults
 ================
 
