@@ -246,10 +246,9 @@ proc flat_figures {path} {
   return $figures
 }
 
-# The model may differ from flat timing by this much. Only a model that
-# reads earlier than flat timing on the late side, or later on the early
-# side, fails, since that hides a miss at the top; other differences are
-# listed.
+# The model may differ from flat timing by this much either way. An
+# optimistic model hides a miss at the top, and a pessimistic one shows the
+# top a miss that the block does not have.
 set tolerance 40.0
 set models    [dict create]
 foreach corner $corners {
@@ -272,37 +271,33 @@ foreach corner $corners {
     puts [format "mean-arrival     %-2s %-10s %7.1f ps" $corner $clock $mean]
   }
 
-  set hiding {}
-  set later  {}
-  set least  0.0
-  set where  ""
+  set outside {}
+  set least   0.0
+  set most    0.0
   dict for {port sides} [dict get $flat ports] {
     foreach side {late early} {
-      if {![dict exists $model $port $side]} {
-        continue
-      }
-      foreach flat_value [dict get $sides $side] model_value [dict get $model $port $side] edge {rise fall} {
+      foreach flat_value [dict get $sides $side] edge {rise fall} index {0 1} {
         if {$flat_value eq "none"} {
           continue
         }
-        set gap [expr {($model_value - $flat_value) * ($side eq "late" ? 1 : -1)}]
-        if {$gap < $least} {
-          set least $gap
-          set where "$port $side $edge"
+        if {![dict exists $model $port $side]} {
+          lappend outside "$port $side $edge no arc"
+          continue
         }
-        if {$gap < -$tolerance} {
-          lappend hiding [format "%s %s %s %+.1f" $port $side $edge $gap]
-        } elseif {$gap > $tolerance} {
-          lappend later [format "%s %s %s %+.1f" $port $side $edge $gap]
+        set model_value [lindex [dict get $model $port $side] $index]
+        set gap [expr {($model_value - $flat_value) * ($side eq "late" ? 1 : -1)}]
+        set least [expr {min($least, $gap)}]
+        set most  [expr {max($most, $gap)}]
+        if {abs($gap) > $tolerance} {
+          lappend outside [format "%s %s %s %+.1f" $port $side $edge $gap]
         }
       }
     }
   }
-  result model-$corner [expr {![llength $hiding]}] [format "model against flat timing %+.1f ps at worst (%s), limit -%.0f ps" \
-    $least $where $tolerance]
-  if {[llength $later]} {
-    puts [format "model-note       %-2s pessimistic by over %.0f ps in %d figures: %s" $corner $tolerance [llength $later] \
-      [join [lrange $later 0 5] ", "]]
+  result model-$corner [expr {![llength $outside]}] \
+    [format "model against flat timing %+.1f to %+.1f ps, limit %.0f ps either way" $least $most $tolerance]
+  if {[llength $outside]} {
+    puts [format "model-miss       %-2s %d figures: %s" $corner [llength $outside] [join [lrange $outside 0 5] ", "]]
   }
 }
 
