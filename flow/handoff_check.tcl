@@ -2,11 +2,14 @@
 # handoff_check.tcl : hand-off views read back
 # ============================================================================
 
-# openroad -exit flow/handoff_check.tcl, with HANDOFF_DIR, TECH_LEF and
-# HANDOFF_WORK, which holds the flat figures of the timing sessions. Each
-# line reads pass or FAIL, and any FAIL ends it with exit code 1.
+# openroad -exit flow/handoff_check.tcl, with HANDOFF_NAME, HANDOFF_DIR,
+# TECH_LEF and HANDOFF_WORK, which holds the flat figures and the model
+# constraints of the timing sessions. Each line reads pass or FAIL, and any
+# FAIL ends it with exit code 1.
 
+set prefix  $::env(HANDOFF_NAME)
 set out_dir $::env(HANDOFF_DIR)
+set work    $::env(HANDOFF_WORK)
 set corners {SS TT FF}
 set misses  0
 
@@ -20,10 +23,9 @@ proc result {item pass figure} {
 
 # ------------------------------------------------------------------ views
 
-set views {ilkley_cip.gds ilkley_cip.lef ilkley_cip.v ilkley_cip_nofill.v ilkley_cip.pins
-           ilkley_cip_func.sdc ilkley_cip_shift.sdc}
+set views [list $prefix.gds $prefix.lef $prefix.v ${prefix}_nofill.v $prefix.pins ${prefix}_func.sdc ${prefix}_shift.sdc]
 foreach corner $corners {
-  lappend views ilkley_cip_$corner.lib ilkley_cip_$corner.spef
+  lappend views ${prefix}_$corner.lib ${prefix}_$corner.spef
 }
 foreach view $views {
   set path [file join $out_dir $view]
@@ -39,7 +41,7 @@ if {$misses} {
 set ports  [dict create]
 set supply [dict create]
 set die    {}
-set source [open $out_dir/ilkley_cip.pins]
+set source [open $out_dir/$prefix.pins]
 while {[gets $source line] >= 0} {
   if {[regexp {^# die (\S+) (\S+) (\S+) (\S+) um} $line -> x0 y0 x1 y1]} {
     set die [list $x0 $y0 $x1 $y1]
@@ -61,7 +63,7 @@ result pin-order [expr {[dict size $ports] > 0 && [dict size $supply] > 0 && [ll
 # ------------------------------------------------------------------ abstract
 
 read_lef $::env(TECH_LEF)
-read_lef $out_dir/ilkley_cip.lef
+read_lef $out_dir/$prefix.lef
 set master [[ord::get_db] findMaster ilkley_cip]
 set dbu    [[[ord::get_db] getTech] getDbUnitsPerMicron]
 
@@ -228,13 +230,16 @@ proc clock_to_output {path load} {
   return $figures
 }
 
-# flat figures of one corner: {port {late {RISE FALL} early {RISE FALL}}}
+# flat figures of one corner: {port {late {RISE FALL} early {RISE FALL}}},
+# with the libraries that its session had read
 proc flat_figures {path} {
-  set figures [dict create load 5.0 ports {}]
+  set figures [dict create load 5.0 ports {} libraries {}]
   set source [open $path]
   while {[gets $source line] >= 0} {
     if {[regexp {^# load ([0-9.]+)} $line -> load]} {
       dict set figures load $load
+    } elseif {[regexp {^# library (\S+)} $line -> library]} {
+      dict lappend figures libraries $library
     } elseif {[regexp {^# mean arrival (\w+) ([0-9.-]+)} $line -> clock mean]} {
       dict set figures mean $clock $mean
     } elseif {![string match #* $line]} {
@@ -251,8 +256,10 @@ proc flat_figures {path} {
 # top a miss that the block does not have.
 set tolerance 40.0
 set models    [dict create]
+set table     [open $work/model_against_flat.txt w]
+puts $table "# corner port side edge flat model model-flat (ps), late side model later is positive, early side model earlier is positive"
 foreach corner $corners {
-  set library ilkley_cip_$corner
+  set library ${prefix}_$corner
   read_liberty $out_dir/$library.lib
   set names [lmap pin [get_lib_pins $library/ilkley_cip/*] {get_property $pin name}]
   set bits  [lsearch -all -inline -glob $names {*\[*}]
@@ -264,7 +271,25 @@ foreach corner $corners {
   result lib-pins-$corner [expr {[lsort $bits] eq [lsort [dict keys $ports]]}] \
     "[llength $bits] signal pins in $library against [dict size $ports] in the pin order"
 
-  set flat  [flat_figures $::env(HANDOFF_WORK)/flat_$corner.txt]
+  # The model's session must have read this corner's libraries alone (the
+  # SRAMs have one view), and its constraints must name no driving cell.
+  set flat  [flat_figures $work/flat_$corner.txt]
+  set others [lmap read [dict get $flat libraries] {
+    if {[string match fakeram_* $read] || [string match *_${corner}_* $read]} continue
+    set read
+  }]
+  result session-$corner [expr {[llength [dict get $flat libraries]] > 0 && ![llength $others]}] \
+    "[llength [dict get $flat libraries]] libraries read[expr {[llength $others] ? ", not of $corner: [lrange $others 0 3]" : ""}]"
+  set drivers 0
+  set source [open $work/model_func_$corner.sdc]
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*set_driving_cell\M} $line]} {
+      incr drivers
+    }
+  }
+  close $source
+  result model-sdc-$corner [expr {$drivers == 0}] "$drivers set_driving_cell lines in model_func_$corner.sdc"
+
   set model [clock_to_output $out_dir/$library.lib [dict get $flat load]]
   dict set models $corner $model
   dict for {clock mean} [dict get $flat mean] {
@@ -272,8 +297,7 @@ foreach corner $corners {
   }
 
   set outside {}
-  set least   0.0
-  set most    0.0
+  set gaps    {}
   dict for {port sides} [dict get $flat ports] {
     foreach side {late early} {
       foreach flat_value [dict get $sides $side] edge {rise fall} index {0 1} {
@@ -286,20 +310,24 @@ foreach corner $corners {
         }
         set model_value [lindex [dict get $model $port $side] $index]
         set gap [expr {($model_value - $flat_value) * ($side eq "late" ? 1 : -1)}]
-        set least [expr {min($least, $gap)}]
-        set most  [expr {max($most, $gap)}]
+        puts $table [format "%-2s %-24s %-5s %-4s %7.1f %7.1f %+7.1f" $corner $port $side $edge $flat_value $model_value $gap]
+        lappend gaps $gap
         if {abs($gap) > $tolerance} {
           lappend outside [format "%s %s %s %+.1f" $port $side $edge $gap]
         }
       }
     }
   }
-  result model-$corner [expr {![llength $outside]}] \
-    [format "model against flat timing %+.1f to %+.1f ps, limit %.0f ps either way" $least $most $tolerance]
+  set gaps [lsort -real $gaps]
+  result model-$corner [expr {[llength $gaps] && ![llength $outside]}] \
+    [format "model against flat timing %+.1f to %+.1f ps in %d figures, limit %.0f ps either way" \
+      [lindex $gaps 0] [lindex $gaps end] [llength $gaps] $tolerance]
   if {[llength $outside]} {
     puts [format "model-miss       %-2s %d figures: %s" $corner [llength $outside] [join [lrange $outside 0 5] ", "]]
   }
 }
+
+close $table
 
 # Worst late and least early clock-to-output per clock, then the corners'
 # order.

@@ -5,6 +5,7 @@
 # HANDOFF_MODE is func or shift. The corners are loaded as the layout flow
 # loads them, so the port budgets' reference register is chosen over both.
 set mode    $::env(HANDOFF_MODE)
+set name    $::env(HANDOFF_NAME)
 set out_dir $::env(HANDOFF_DIR)
 define_corners {*}$::env(CORNERS)
 foreach corner $::env(CORNERS) {
@@ -21,4 +22,4 @@ read_sdc $::env(CONSTRAINTS_SDC)
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_sdc $out_dir/ilkley_cip_$mode.sdc
+write_sdc $out_dir/${name}_$mode.sdc

@@ -6,6 +6,7 @@
 # because with several corners loaded the timing model takes the slow
 # corner's clock-to-output at every corner.
 set corner    $::env(HANDOFF_CORNER)
+set name      $::env(HANDOFF_NAME)
 set out_dir   $::env(HANDOFF_DIR)
 set libraries [dict get {SS WC_NLDM_LIB_FILES TT TC_NLDM_LIB_FILES FF BC_NLDM_LIB_FILES} $corner]
 foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
@@ -18,12 +19,12 @@ read_db $::env(HANDOFF_DB)
 # The kit's extraction rules hold one model, which serves every corner.
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out_dir/ilkley_cip_$corner.spef
-read_spef $out_dir/ilkley_cip_$corner.spef
+write_spef $out_dir/${name}_$corner.spef
+read_spef $out_dir/${name}_$corner.spef
 
 # ------------------------------------------------------------------ constraints
 
-# Functional mode after the tree, without the input driving cell: the model
+# Functional mode after the tree, without any driving cell: the model
 # would otherwise count that cell's delay into every arc, the clock's too,
 # and the top adds its own drivers. Loads given as numbers stay, since the
 # output tables are written against load.
@@ -34,13 +35,14 @@ close $source
 set kept    {}
 set dropped 0
 foreach line [split $text \n] {
-  if {[regexp {^\s*set_(driving_cell|load)\M} $line] && [regexp {\-lib_cell|load_of|get_lib_} $line]} {
+  if {[regexp {^\s*set_driving_cell\M} $line]
+      || ([regexp {^\s*set_load\M} $line] && [regexp {load_of|get_lib_} $line])} {
     incr dropped
     continue
   }
   lappend kept $line
 }
-puts "model constraints: $dropped lines naming a library cell left out"
+puts "model constraints: $dropped lines naming a driving cell or a library load left out"
 
 set model_sdc $::env(HANDOFF_WORK)/model_func_$corner.sdc
 file mkdir [file dirname $model_sdc]
@@ -52,11 +54,20 @@ set ::env(SDC_MODE) func
 set ::clock_tree_built 1
 read_sdc $model_sdc
 
+# Where one net reaches two output ports (scan_out[7] and
+# chroma_cb_data[18]), the writer times each port's late arcs with the other
+# port loaded to its share of the design's capacitance limit, which without
+# a limit is the driver's whole library limit. The limit is written into the
+# model as every output's max_capacitance, so the top is held to it and
+# those late arcs count a load that the top can really hang there.
+set output_limit 20.0
+set_max_capacitance $output_limit [current_design]
+
 # ------------------------------------------------------------------ model
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-write_timing_model -library_name ilkley_cip_$corner -cell_name ilkley_cip $out_dir/ilkley_cip_$corner.lib
+write_timing_model -library_name ${name}_$corner -cell_name ilkley_cip $out_dir/${name}_$corner.lib
 
 # ------------------------------------------------------------------ flat figures
 
@@ -68,6 +79,10 @@ set registers [all_registers -clock_pins]
 
 set sink [open $::env(HANDOFF_WORK)/flat_$corner.txt w]
 puts $sink "# load $load fF, late rise, late fall, early rise, early fall in ps"
+puts $sink "# output limit $output_limit fF"
+foreach library [get_libs *] {
+  puts $sink "# library [get_name $library]"
+}
 foreach clock {core_clk fabric_clk} {
   puts $sink [format "# mean arrival %s %.1f" $clock [mean_clock_arrival $clock]]
 }
