@@ -18,7 +18,8 @@
 #   make place-timing   setup timing by unit, functional mode, slow corner
 #   make equivalence    eqcheck of the placed netlist against the RTL
 #   make ci-place       all of the above but timing, as CI runs it
-#   make handoff        GDS, LEF, Liberty, netlists, SPEF, SDC, pin order
+#   make handoff        GDS, LEF, Liberty, netlists, SPEF, SDC, pin order of
+#                       each revision (make handoff-a0, make handoff-b0)
 
 FLOW_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD     ?= $(FLOW_ROOT)/build
@@ -297,84 +298,117 @@ comma := ,
 
 # ==================================================================== hand-off views
 
-# The views of the routed block in build/handoff, each from the final
-# database in a laypnr session of its own, read back by OpenROAD at the end.
-HANDOFF         = $(BUILD)/handoff
-HANDOFF_WORK    = $(REPORTS)/handoff
-HANDOFF_CORNERS = SS TT FF
-HANDOFF_MODES   = func shift
-HANDOFF_VIEWS   = $(addprefix $(HANDOFF)/ilkley_cip,.gds .lef .v _nofill.v .pins \
-                    $(HANDOFF_MODES:%=_%.sdc) $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef))
-HANDOFF_RUN     = $(RUN) HANDOFF_DB=$(RESULTS)/6_final.odb HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK)
+# The views of each routed revision in build/handoff, named after it, each
+# written from its final database in a laypnr session of its own and read
+# back by OpenROAD at the end. A revision gives a name and two folders: that
+# of its final database and extraction (6_final.odb, 6_final.spef) and that
+# of its DEF and GDS. Another database can be handed off as a revision of
+# its own, for example:
+#   make handoff-b0 HANDOFF_FINAL_b0=DIR HANDOFF_VIEWS_b0=DIR
+HANDOFF           = $(BUILD)/handoff
+HANDOFF_REVISIONS ?= a0 b0
+HANDOFF_CORNERS    = SS TT FF
+HANDOFF_MODES      = func shift
+
+HANDOFF_NAME_a0  ?= ilkley_cip
+HANDOFF_FINAL_a0 ?= $(RESULTS)
+HANDOFF_VIEWS_a0 ?= $(VIEWS)
+HANDOFF_NAME_b0  ?= ilkley_cip_b0
+HANDOFF_FINAL_b0 ?= $(BUILD)/b0/layout/results/asap7/ilkley_cip/base
+HANDOFF_VIEWS_b0 ?= $(BUILD)/b0/views
 
 .PHONY: handoff
-handoff: $(REPORTS)/handoff_check.txt
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+# $(call handoff_out,REVISION,SUFFIXES): view files of a revision
+handoff_out = $(addprefix $(HANDOFF)/$(HANDOFF_NAME_$(1)),$(2))
+
+# $(call handoff_revision,REVISION): GDS, pin order, abstract and netlists,
+# then the read-back of every view
+define handoff_revision
+HANDOFF_WORK_$(1) = $(REPORTS)/handoff/$(HANDOFF_NAME_$(1))
+HANDOFF_RUN_$(1)  = $$(RUN) HANDOFF_DB=$(HANDOFF_FINAL_$(1))/6_final.odb HANDOFF_NAME=$(HANDOFF_NAME_$(1)) \
+                    HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$$(HANDOFF_WORK_$(1))
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(REPORTS)/handoff_check_$(HANDOFF_NAME_$(1)).txt
 
 # the final database and its extraction, hashed once for every view
-$(STAMPS)/handoff_final.sha: $(RESULTS)/6_final.odb FORCE
-	$(call content,$@,$(RESULTS)/6_final.odb $(RESULTS)/6_final.spef)
+$(STAMPS)/handoff_$(1)_final.sha: $(HANDOFF_FINAL_$(1))/6_final.odb FORCE
+	@test -f $(HANDOFF_FINAL_$(1))/6_final.spef || { echo "no extraction beside $$<"; exit 1; }
+	$$(call content,$$@,$(HANDOFF_FINAL_$(1))/6_final.odb $(HANDOFF_FINAL_$(1))/6_final.spef)
 
-$(STAMPS)/handoff_gds.sha: $(VIEWS)/6_final.gds FORCE
-	$(call content,$@,$(VIEWS)/6_final.gds)
-$(HANDOFF)/ilkley_cip.gds: $(STAMPS)/handoff_gds.sha
+$(STAMPS)/handoff_$(1)_gds.sha: $(HANDOFF_VIEWS_$(1))/6_final.gds FORCE
+	$$(call content,$$@,$(HANDOFF_VIEWS_$(1))/6_final.gds)
+$(call handoff_out,$(1),.gds): $(STAMPS)/handoff_$(1)_gds.sha
 	@mkdir -p $(HANDOFF)
-	cp $(VIEWS)/6_final.gds $@
-	@test -s $@
-
-$(STAMPS)/handoff_pins.sha: $(VIEWS)/6_final.def FORCE
-	$(call content,$@,$(VIEWS)/6_final.def flow/pin_order.tcl)
-$(HANDOFF)/ilkley_cip.pins: $(STAMPS)/handoff_pins.sha
-	@mkdir -p $(HANDOFF)
-	tclsh $(FLOW_ROOT)/flow/pin_order.tcl $(VIEWS)/6_final.def $@
-	@test -s $@
-
-$(STAMPS)/handoff_layout.sha: $(STAMPS)/handoff_final.sha FORCE
-	$(call content,$@,$(STAMPS)/handoff_final.sha flow/handoff_layout.tcl flow/config.mk)
-$(HANDOFF)/ilkley_cip.lef $(HANDOFF)/ilkley_cip.v $(HANDOFF)/ilkley_cip_nofill.v &: $(STAMPS)/handoff_layout.sha
-	@mkdir -p $(HANDOFF)
-	rm -f $(HANDOFF)/ilkley_cip.lef $(HANDOFF)/ilkley_cip.v $(HANDOFF)/ilkley_cip_nofill.v
-	$(HANDOFF_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout > /dev/null
-	@for view in $(HANDOFF)/ilkley_cip.lef $(HANDOFF)/ilkley_cip.v $(HANDOFF)/ilkley_cip_nofill.v; do \
-	  test -s $$view || { echo "missing or empty: $$view"; exit 1; }; done
-
-# $(call handoff_corner,CORNER): parasitics and timing model at one corner
-define handoff_corner
-$(STAMPS)/handoff_$(1).sha: $(STAMPS)/handoff_final.sha FORCE
-	$$(call content,$$@,$(STAMPS)/handoff_final.sha flow/handoff_timing.tcl flow/config.mk flow/constraints/ilkley_cip.sdc,$(1))
-$(HANDOFF)/ilkley_cip_$(1).lib $(HANDOFF)/ilkley_cip_$(1).spef $(HANDOFF_WORK)/flat_$(1).txt &: $(STAMPS)/handoff_$(1).sha
-	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	rm -f $(HANDOFF)/ilkley_cip_$(1).lib $(HANDOFF)/ilkley_cip_$(1).spef $(HANDOFF_WORK)/flat_$(1).txt
-	$$(HANDOFF_RUN) HANDOFF_CORNER=$(1) RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl \
-	  RUN_LOG_NAME_STEM=handoff_$(1) > /dev/null
-	@for view in $(HANDOFF)/ilkley_cip_$(1).lib $(HANDOFF)/ilkley_cip_$(1).spef $(HANDOFF_WORK)/flat_$(1).txt; do \
-	  test -s $$$$view || { echo "missing or empty: $$$$view"; exit 1; }; done
-endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
-
-# $(call handoff_mode,MODE): constraints of one mode as read after the tree
-define handoff_mode
-$(STAMPS)/handoff_$(1).sha: $(STAMPS)/handoff_final.sha FORCE
-	$$(call content,$$@,$(STAMPS)/handoff_final.sha flow/handoff_sdc.tcl flow/config.mk flow/constraints/ilkley_cip.sdc,$(1))
-$(HANDOFF)/ilkley_cip_$(1).sdc: $(STAMPS)/handoff_$(1).sha
-	@mkdir -p $(HANDOFF)
-	rm -f $$@
-	$$(HANDOFF_RUN) HANDOFF_MODE=$(1) HANDOFF_SPEF=$(RESULTS)/6_final.spef RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_sdc.tcl \
-	  RUN_LOG_NAME_STEM=handoff_$(1) > /dev/null
+	cp $(HANDOFF_VIEWS_$(1))/6_final.gds $$@
 	@test -s $$@
-endef
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
+
+$(STAMPS)/handoff_$(1)_pins.sha: $(HANDOFF_VIEWS_$(1))/6_final.def FORCE
+	$$(call content,$$@,$(HANDOFF_VIEWS_$(1))/6_final.def flow/pin_order.tcl)
+$(call handoff_out,$(1),.pins): $(STAMPS)/handoff_$(1)_pins.sha
+	@mkdir -p $(HANDOFF)
+	tclsh $(FLOW_ROOT)/flow/pin_order.tcl $(HANDOFF_VIEWS_$(1))/6_final.def $$@
+	@test -s $$@
+
+$(STAMPS)/handoff_$(1)_layout.sha: $(STAMPS)/handoff_$(1)_final.sha FORCE
+	$$(call content,$$@,$(STAMPS)/handoff_$(1)_final.sha flow/handoff_layout.tcl flow/config.mk,$(HANDOFF_NAME_$(1)))
+$(call handoff_out,$(1),.lef .v _nofill.v) &: $(STAMPS)/handoff_$(1)_layout.sha
+	@mkdir -p $(HANDOFF)
+	rm -f $(call handoff_out,$(1),.lef .v _nofill.v)
+	$$(HANDOFF_RUN_$(1)) RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_layout.tcl \
+	  RUN_LOG_NAME_STEM=handoff_$(HANDOFF_NAME_$(1))_layout > /dev/null
+	@for view in $(call handoff_out,$(1),.lef .v _nofill.v); do \
+	  test -s $$$$view || { echo "missing or empty: $$$$view"; exit 1; }; done
 
 # OpenROAD reads the views back; a failed check leaves no report behind.
-HANDOFF_FLAT = $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/flat_%.txt)
-$(STAMPS)/handoff_check.sha: $(HANDOFF_VIEWS) $(HANDOFF_FLAT) FORCE
-	$(call content,$@,$(HANDOFF_VIEWS) $(HANDOFF_FLAT) flow/handoff_check.tcl)
-$(REPORTS)/handoff_check.txt: $(STAMPS)/handoff_check.sha
+HANDOFF_VIEWS_OF_$(1) = $(call handoff_out,$(1),.gds .lef .v _nofill.v .pins $(HANDOFF_MODES:%=_%.sdc) \
+                          $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef))
+HANDOFF_FLAT_OF_$(1)  = $(HANDOFF_CORNERS:%=$$(HANDOFF_WORK_$(1))/flat_%.txt)
+$(STAMPS)/handoff_$(1)_check.sha: $$(HANDOFF_VIEWS_OF_$(1)) $$(HANDOFF_FLAT_OF_$(1)) FORCE
+	$$(call content,$$@,$$(HANDOFF_VIEWS_OF_$(1)) $$(HANDOFF_FLAT_OF_$(1)) flow/handoff_check.tcl)
+$(REPORTS)/handoff_check_$(HANDOFF_NAME_$(1)).txt: $(STAMPS)/handoff_$(1)_check.sha
 	@mkdir -p $(REPORTS)
-	rm -f $@
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-	  openroad -no_splash -exit $(FLOW_ROOT)/flow/handoff_check.tcl > $@.new 2>&1; \
-	  status=$$?; grep -E '^[A-Za-z0-9_-]+ +(pass|FAIL) |^mean-arrival|^model-note|^HANDOFF' $@.new; \
-	  if [ $$status -eq 0 ]; then mv $@.new $@; else exit 1; fi
+	rm -f $$@
+	HANDOFF_NAME=$(HANDOFF_NAME_$(1)) HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$$(HANDOFF_WORK_$(1)) \
+	  TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	  openroad -no_splash -exit $(FLOW_ROOT)/flow/handoff_check.tcl > $$@.new 2>&1; \
+	  status=$$$$?; grep -E '^[A-Za-z0-9_-]+ +(pass|FAIL) |^mean-arrival|^model-miss|^HANDOFF' $$@.new; \
+	  if [ $$$$status -eq 0 ]; then mv $$@.new $$@; else exit 1; fi
+endef
+
+# $(call handoff_corner,REVISION,CORNER): parasitics and timing model at one
+# corner
+define handoff_corner
+$(STAMPS)/handoff_$(1)_$(2).sha: $(STAMPS)/handoff_$(1)_final.sha FORCE
+	$$(call content,$$@,$(STAMPS)/handoff_$(1)_final.sha flow/handoff_timing.tcl flow/config.mk flow/constraints/ilkley_cip.sdc,$(HANDOFF_NAME_$(1)) $(2))
+$(call handoff_out,$(1),_$(2).lib _$(2).spef) $$(HANDOFF_WORK_$(1))/flat_$(2).txt &: $(STAMPS)/handoff_$(1)_$(2).sha
+	@mkdir -p $(HANDOFF) $$(HANDOFF_WORK_$(1))
+	rm -f $(call handoff_out,$(1),_$(2).lib _$(2).spef) $$(HANDOFF_WORK_$(1))/flat_$(2).txt
+	$$(HANDOFF_RUN_$(1)) HANDOFF_CORNER=$(2) RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_timing.tcl \
+	  RUN_LOG_NAME_STEM=handoff_$(HANDOFF_NAME_$(1))_$(2) > /dev/null
+	@for view in $(call handoff_out,$(1),_$(2).lib _$(2).spef) $$(HANDOFF_WORK_$(1))/flat_$(2).txt; do \
+	  test -s $$$$view || { echo "missing or empty: $$$$view"; exit 1; }; done
+endef
+
+# $(call handoff_mode,REVISION,MODE): constraints of one mode as read after
+# the tree
+define handoff_mode
+$(STAMPS)/handoff_$(1)_$(2).sha: $(STAMPS)/handoff_$(1)_final.sha FORCE
+	$$(call content,$$@,$(STAMPS)/handoff_$(1)_final.sha flow/handoff_sdc.tcl flow/config.mk flow/constraints/ilkley_cip.sdc,$(HANDOFF_NAME_$(1)) $(2))
+$(call handoff_out,$(1),_$(2).sdc): $(STAMPS)/handoff_$(1)_$(2).sha
+	@mkdir -p $(HANDOFF)
+	rm -f $$@
+	$$(HANDOFF_RUN_$(1)) HANDOFF_MODE=$(2) HANDOFF_SPEF=$(HANDOFF_FINAL_$(1))/6_final.spef \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=handoff_$(HANDOFF_NAME_$(1))_$(2) > /dev/null
+	@test -s $$@
+endef
+
+$(foreach revision,$(HANDOFF_REVISIONS), \
+  $(eval $(call handoff_revision,$(revision))) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(revision),$(corner)))) \
+  $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(revision),$(mode)))))
 
 # ==================================================================== CI
 
