@@ -54,13 +54,14 @@ set ::env(SDC_MODE) func
 set ::clock_tree_built 1
 read_sdc $model_sdc
 
-# Where one net reaches two output ports (scan_out[7] and
-# chroma_cb_data[18]), the writer times each port's late arcs with the other
-# port loaded to its share of the design's capacitance limit, which without
-# a limit is the driver's whole library limit. The limit is written into the
-# model as every output's max_capacitance, so the top is held to it and
-# those late arcs count a load that the top can really hang there.
-set output_limit 20.0
+# An output that hangs on a net inside another output's path (scan_out[7]
+# on the output of chroma_cb_data[18]'s register, where that flop ends chain
+# 7) is loaded in the other output's late arcs to the design's capacitance
+# limit less the net's own. Without a limit the writer takes the driver's
+# library limit instead (46 fF on a scan flop). The limit is written into the
+# model as every output's max_capacitance, and 15 fF holds the largest
+# planned load (10 fF on chroma_*) with the output's own wire.
+set output_limit 15.0
 set_max_capacitance $output_limit [current_design]
 
 # ------------------------------------------------------------------ model
