@@ -9,33 +9,43 @@ decoder between entropy decoding (west), the luma partition (north), the loop
 filters (east) and the decoder's clock block and AHB fabric (south). It holds
 its own power grid up to M7 and routes signals on M2 to M7, so the chip sees
 it as an obstruction on every layer below M8. The figures below that come
-from a run are from the layout built at commit 5bd3d06. The block is not
+from a run are from the A0 layout routed from commit eebf6e5 with two
+placement settings that are not yet in the repository (a routability aim of
+0.8 and a placement region for the coefficient link's registers beside the
+west pins), and from ``make handoff-a0`` on that layout. The block is not
 signed off, and its open items stand in ``signoff/pending``.
 
 Views
 =====
 
-``make handoff`` builds the views below from the final database into
-``build/handoff`` and then reads them back with OpenROAD, writing the result
-to ``build/reports/handoff_check.txt``. The target fails if a view is missing
-or empty, if the pins of the abstract or of a timing model differ from the
-pin order, if a timing model reads earlier than flat timing by more than
-40 ps on the late side (or later on the early side), or if a faster corner
-has the later clock-to-output.
+``make handoff`` builds the views of revisions A0 and B0 from their final
+databases into ``build/handoff`` and then reads each set back with OpenROAD
+(``make handoff-a0`` and ``make handoff-b0`` build one revision). The A0
+views are named ``ilkley_cip`` and the B0 views ``ilkley_cip_b0``, and the
+cell in every view is ``ilkley_cip``. The read-back writes its result to
+``build/reports/handoff_check_NAME.txt`` and the model and flat figures of
+every output to ``build/reports/handoff/NAME/model_against_flat.txt``. The
+target fails if a view is missing or empty, if the pins of the abstract or
+of a timing model differ from the pin order, if a timing model was written
+in a session that read another corner's libraries or from constraints that
+name a driving cell, if a model differs from flat timing by more than 40 ps
+either way, or if a faster corner has the later clock-to-output.
+
+The table lists the A0 views.
 
 ==========================  ===========================================================  ==========
 File                        Content                                                      Size
 ==========================  ===========================================================  ==========
-``ilkley_cip.gds``          merged layout, the GDS of the final stage                    327 MB
+``ilkley_cip.gds``          merged layout, the GDS of the final stage                    326 MB
 ``ilkley_cip.lef``          abstract: outline, pins, M1 to M7 blocked over the die       79 kB
 ``ilkley_cip.v``            routed netlist with every instance, for LVS                  51 MB
 ``ilkley_cip_nofill.v``     the same without fill, decap and well-tap cells              38 MB
 ``ilkley_cip_SS.lib``       timing model at SS (0.63 V, 100 C)                           1.2 MB
-``ilkley_cip_TT.lib``       timing model at TT                                           1.3 MB
+``ilkley_cip_TT.lib``       timing model at TT                                           1.2 MB
 ``ilkley_cip_FF.lib``       timing model at FF                                           1.2 MB
-``ilkley_cip_SS.spef``      routed parasitics at SS                                      327 MB
-``ilkley_cip_TT.spef``      routed parasitics at TT                                      327 MB
-``ilkley_cip_FF.spef``      routed parasitics at FF                                      327 MB
+``ilkley_cip_SS.spef``      routed parasitics at SS                                      333 MB
+``ilkley_cip_TT.spef``      routed parasitics at TT                                      333 MB
+``ilkley_cip_FF.spef``      routed parasitics at FF                                      333 MB
 ``ilkley_cip_func.sdc``     functional constraints, as read after the clock tree          15 MB
 ``ilkley_cip_shift.sdc``    scan shift constraints, as read after the clock tree          15 MB
 ``ilkley_cip.pins``         pin order                                                    26 kB
@@ -66,10 +76,10 @@ gives the pins of each edge, taken from ``ilkley_cip.pins``.
 ======  =======================================  =====  ====  ==========================
 Edge    Interface                                Layer  Pins  Span (um)
 ======  =======================================  =====  ====  ==========================
-west    coefficient link (``coef_*``)            M4     67    y 1.548 to 10.188
-north   luma request, return and residual        M5     151   x 121.644 to 243.084
-east    reconstructed Cb and Cr (``chroma_*``)   M4     134   y 0.876 to 242.028
-south   AHB-Lite, clocks, resets, scan, test     M5     118   x 2.988 to 355.596
+west    coefficient link (``coef_*``)            M4     67    y 2.700 to 22.284
+north   luma request, return and residual        M5     151   x 121.644 to 234.732
+east    reconstructed Cb and Cr (``chroma_*``)   M4     134   y 0.780 to 241.932
+south   AHB-Lite, clocks, resets, scan, test     M5     118   x 2.988 to 337.548
 ======  =======================================  =====  ====  ==========================
 
 ``ilkley_cip.pins`` has one line per port: edge, layer, x and y of the pin's
@@ -100,7 +110,7 @@ south edge, where the decoder's clock block sits. A trunk of buffers carries
 it to the middle of the die, where the tree starts. The specification's
 targets for the core tree at SS are a mean insertion delay of 350 ps and a
 skew of 80 ps, which the neighbouring partitions fed from the same corner are
-balanced to. ``fabric_clk`` enters on M5 at x = 182.220 um of the south edge,
+balanced to. ``fabric_clk`` enters on M5 at x = 176.364 um of the south edge,
 beside the resets, and is asynchronous to ``core_clk``. Its tree only serves
 the AHB slave and its half of the register crossing.
 
@@ -111,8 +121,8 @@ section 5 count from this arrival.
 ==============  =========  =========  =========
 Clock           SS (ps)    TT (ps)    FF (ps)
 ==============  =========  =========  =========
-``core_clk``    328.1      263.2      230.1
-``fabric_clk``  47.7       38.0       33.1
+``core_clk``    326.4      262.1      229.5
+``fabric_clk``  58.6       45.8       39.3
 ==============  =========  =========  =========
 
 Each timing model carries the insertion delay of the tree inside its arcs,
@@ -144,8 +154,9 @@ AHB-Lite (``h*``) and ``fabric_rst_n``   ``fabric_clk``   1,125 ps              
 The clock periods are 1,000 ps (``core_clk``) and 2,500 ps (``fabric_clk``),
 with a setup uncertainty of 30 ps and 75 ps and a hold uncertainty of 8 ps
 on both. Each input is driven by a ``BUFx4_ASAP7_75t_R``, and each output
-sees 5 fF, or 10 fF on the ``chroma_*`` outputs. Cells and wires are derated
-by 5% early and late, the SRAMs by 10%.
+sees 5 fF, or 10 fF on the ``chroma_*`` outputs. The timing models allow
+every output at most 15 fF, its own capacitance included (section 7). Cells
+and wires are derated by 5% early and late, the SRAMs by 10%.
 
 In functional mode ``core_rst_n`` is asynchronous, and the block bounds its
 path from the pin to every register to 1,000 ps. In shift mode it takes 20%
@@ -180,41 +191,75 @@ the chip must not use.
 Timing models and estimates
 ===========================
 
-The timing models are written from the functional constraints without the
-input driving cell, because the writer would otherwise count the delay of
-that cell into every arc, including those of the clock pin, and the chip has
+The timing models are written from the functional constraints without any
+driving cell, because the writer would otherwise count the delay of that
+cell into every arc, including those of the clock pin, and the chip has
 drivers of its own. The output loads of the constraints stay, since the
 output tables are written against load. The capacitance of each output pin
 holds the wire inside the block up to the pin, so the timer of the chip adds
-it to the load. Every clock-to-output arc has a late table and an early table (the group
-with an ``sdf_cond``). The writer leaves out exceptions given with ``-to`` or
-``-through``. The bound on ``fabric_rst_n`` and its hold exception are
-therefore absent, and the models time that path more tightly than the
-constraints of the block do.
+it to the load. Every clock-to-output arc has a late table and an early
+table (the group with an ``sdf_cond``). The writer leaves out exceptions
+given with ``-to`` or ``-through``. The bound on ``fabric_rst_n`` and its
+hold exception are therefore absent, and the models time that path more
+tightly than the constraints of the block do.
+
+Each model is written under a capacitance limit of 15 fF, which it gives
+every output as ``max_capacitance``. The chip must keep the load of each
+output within it. The limit holds the largest planned load (10 fF on
+``chroma_*``) with the wire up to the pin. It also bounds the load that the
+writer assumes at an output that hangs on a net inside another output's
+path. The late arcs of that other output count the first output loaded to
+the limit less its net's own capacitance, and without a limit the writer
+takes the library limit of the net's driver instead.
+
+The models hold no derate, so the chip must derate the block's arcs as it
+derates its own cells. Flat timing carries the 5% of the constraints, and
+every model therefore reads about 5% earlier than flat timing on the late
+side and later on the early side. The late model of ``luma_res_valid`` at SS,
+for example, is 711.8 ps against 747.2 ps by flat timing, which is 711.6 ps
+without the derate. A chip timed with these models and no derate on the
+block hides up to 35.4 ps of setup at SS and 17.8 ps of hold at FF.
 
 The check compares each model with flat timing of the block in the same
 session, at 5 fF on every output. The table gives the worst late and least
-early clock-to-output of each model, and the largest amount by which a model
-reads earlier (late) or later (early) than flat timing.
+early clock-to-output of each model and the range of model against flat
+timing over the 1,136 figures of each corner (negative where the model is
+the optimistic one).
 
 ==========  ====================  ====================  =========================
 Corner      ``core_clk``          ``fabric_clk``        Model against flat timing
-            late, early (ps)      late, early (ps)
+            late, early (ps)      late, early (ps)      (ps)
 ==========  ====================  ====================  =========================
-SS          925.6, 435.5          324.1, 169.8          35.5 ps earlier
-TT          627.3, 336.3          224.7, 120.9          26.5 ps earlier
-FF          470.0, 282.7          169.9, 93.2           22.4 ps earlier
+SS          711.8, 431.4          395.0, 182.5          -35.4 to -9.1
+TT          547.2, 333.5          271.9, 129.6          -26.9 to -6.4
+FF          461.7, 281.3          205.9, 99.8           -22.6 to -4.9
 ==========  ====================  ====================  =========================
 
-The worst late figure of every corner belongs to ``chroma_cb_data[18]``,
-whose model is later than flat timing by 270 ps (rising) and 369 ps
-(falling) at SS, 173 ps and 206 ps at TT and 112 ps and 121 ps at FF. Flat
-timing gives it 568.5 ps at SS, 425.1 ps at TT and 349.7 ps at FF, in line
-with the other ``chroma_*`` outputs. Its register is also the last flop of
-scan chain 7. No other output differs from flat timing by more than 40 ps on
-the late side. A top timed with these models can therefore read a setup
-miss on this output that the block does not have. It should be timed from the netlist and
-SPEF, or judged by the flat figures above.
+The largest differences belong to ``luma_res_valid`` and ``luma_req_valid``
+(late, SS and TT) and ``coef_ready`` (late, FF). ``chroma_cb_data[18]`` reads
+535.2 ps (rising) and 525.8 ps (falling) late at SS by flat timing, and its
+model 24.9 ps and 24.8 ps less.
+
+In the layout built at commit 5bd3d06 the register of ``chroma_cb_data[18]``
+was the last flop of scan chain 7, so ``scan_out[7]`` hung on that
+register's output, ahead of the inverter and output buffer that drive
+``chroma_cb_data[18]``. The models of that layout were written without a
+limit and put the late clock-to-output of ``chroma_cb_data[18]`` 270 ps
+(rising) and 369 ps (falling) later than flat timing at SS, 173 ps and
+206 ps at TT and 112 ps and 121 ps at FF. In the current layout chain 7 ends
+on another flop, and no output hangs on another output's path. The cause was
+shown on a copy of the current layout with ``scan_out[7]`` moved onto the
+output of the same register and parasitics estimated from placement. The
+table gives the late model of ``chroma_cb_data[18]`` against flat timing in
+that copy, rising and falling.
+
+==========  =====================  =====================
+Corner      No limit (ps)          15 fF limit (ps)
+==========  =====================  =====================
+SS          +169.9, +247.6         -7.4, -0.1
+TT          +99.1, +124.4          -8.6, -5.3
+FF          +56.0, +62.9           -9.9, -8.6
+==========  =====================  =====================
 
 The following are estimates.
 
@@ -224,3 +269,62 @@ The following are estimates.
 * The three SPEF files come from one extraction model.
 * The SRAMs have no layout in the kit, so the GDS holds them as empty cells,
   and LVS and DRC of the chip see only their abstracts.
+
+Revision B0
+===========
+
+Revision B0 is A0 with two changes made from spare cells on V1 and the
+layers above (specification, Revision B0). No cell is added or moved, so the
+outline, pins and supplies are those of A0 and the register map keeps its
+offsets. Each change can be taken alone. The table gives what each change
+does at the ports and registers.
+
+======  =====================================  ============================================
+Change  Ports                                  Registers
+======  =====================================  ============================================
+1       The transform grants the luma loop     None added. The stall counters keep their
+        first when the head TB of a stalled    definition. Since the luma loop is granted
+        chroma loop waits for it. Luma         sooner, ``STALL_Y`` can read lower and
+        residuals on ``luma_res_*`` can leave  ``STALL_CB`` and ``STALL_CR`` higher than
+        earlier, and an eligible chroma TB     in A0 for the same stream.
+        can be passed by up to nine luma
+        grants before its samples reach
+        ``chroma_*`` (one in A0).
+2       None.                                  ``STATUS`` bit 0 (``TREE_SIZE``) is set one
+                                               core cycle after ``LAST_TB`` takes a
+                                               dual-tree header with ``cu_log2w_m2`` or
+                                               ``cu_log2h_m2`` of 5 or more, and is cleared
+                                               by writing 1. In A0 the bit reads 0.
+======  =====================================  ============================================
+
+Each loop still takes its TBs in order, so every port carries the same data
+in the same order in both revisions. Under Change 1 only the cycles in which
+residuals and reconstructed samples appear differ. The ``ID`` register reads
+0x494C4B01 in both revisions, so software cannot tell them apart by it.
+
+An integrator of B0 must do the following in addition to what A0 needs.
+
+* Use the views named ``ilkley_cip_b0`` in place of those named
+  ``ilkley_cip``. The cell and its pins keep the name ``ilkley_cip``, so the
+  chip's netlist does not change.
+* Time the chip again with the B0 models, or with the B0 netlist and SPEF,
+  since the rerouted nets change internal paths.
+* Have the luma partition accept the luma residual latency under the new
+  grant order.
+* Where software checks headers, read ``STATUS`` and write 1 to bit 0 to
+  clear it. The same software runs on A0, where the bit stays 0.
+
+``make handoff-b0`` builds and checks the B0 views from B0's final database
+and views under ``build/b0``, as for A0. No B0 database had been built for
+these notes, so they give no B0 figures.
+
+Neither change is approved for release. The table gives what each one
+waits for.
+
+======  ==================================================================
+Change  Approval outstanding
+======  ==================================================================
+1       confirmation by the owner of the luma partition that the partition
+        accepts its residual latency under the new grant order
+2       the customer's approval of the register map with ``TREE_SIZE``
+======  ==================================================================
