@@ -41,3 +41,6 @@ moved the coefficient pins from 0f94feb and was not committed. R12 ran the place
 before the routed timing ECO of 3b590a4 existed. From R10 on, every gcell
 edge over the adjusted capacity still had free tracks, so no edge was over
 its real capacity.
+
+The hand-off views are not runs of the flow. The record of their timing
+models on the A0 layout is ``handoff_models.rst``.
