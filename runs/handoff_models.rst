@@ -7,10 +7,9 @@ clock-to-output of ``chroma_cb_data[18]`` 270 ps (rising) and 369 ps
 (falling) later than flat timing at SS, 173 ps and 206 ps at TT and 112 ps
 and 121 ps at FF. Flat timing gave it 568.5 ps at SS, in line with the other
 ``chroma_*`` outputs. No other output was more than 40 ps later. That database
-was lost, and this record follows the cause on the A0 layout routed from
-commit eebf6e5 with two placement settings that are not yet committed (a
-routability aim of 0.8 and a placement region for the coefficient link's
-registers).
+was lost, and this record follows the cause on the A0 layout routed with
+the placement settings of commit 7c6bec3 (a routability aim of 0.8 and a
+placement region for the coefficient link's registers).
 
 Cause
 =====
