@@ -56,10 +56,11 @@ of their own, with only that corner's libraries loaded, because a session
 that holds several corners gives the fast model the slow clock-to-output.
 The routed wires are extracted in each of these sessions. The kit's
 extraction rules hold one model, so the three SPEF files carry the same
-resistance and capacitance. Read by OpenSTA with ``ilkley_cip_nofill.v``,
-the SS file annotates every driven net (the 3,733 drivers left are unused
-outputs of spare cells, adders and SRAMs). The functional and shift
-constraints then give a worst setup slack of +7.5 ps and +263.2 ps at SS.
+resistance and capacitance. Read by OpenSTA with ``ilkley_cip_nofill.v``
+in a session outside ``make handoff``, the SS file annotates every driven
+net (the 3,741 drivers left are unused outputs of 3,132 spare cells, of
+adders and of SRAMs). The functional and shift constraints then give a worst
+setup slack of +41.8 ps and +267.9 ps at SS.
 
 The SDC files are written by the timer after it has read
 ``flow/constraints/ilkley_cip.sdc`` in each mode with the clock tree marked
