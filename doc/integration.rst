@@ -11,9 +11,9 @@ its own power grid up to M7 and routes signals on M2 to M7, so the chip sees
 it as an obstruction on every layer below M8. The figures below that come
 from a run are from the A0 layout routed with the placement settings of
 commit 7c6bec3 (a routability aim of 0.8 and a placement region for the
-coefficient link's registers beside the west pins), and from ``make
-handoff-a0`` on that layout. The block is not
-signed off, and its open items stand in ``signoff/pending``.
+coefficient link's registers beside the west pins), and from
+``make handoff-a0`` on that layout. The block is not signed off, and its
+open items stand in ``signoff/pending``.
 
 Views
 =====
