@@ -316,8 +316,11 @@ An integrator of B0 must do the following in addition to what A0 needs.
   clear it. The same software runs on A0, where the bit stays 0.
 
 ``make handoff-b0`` builds and checks the B0 views from B0's final database
-and views under ``build/b0``, as for A0. No B0 database had been built for
-these notes, so they give no B0 figures.
+and views under ``build/b0``, as for A0. On the B0 layout built from commit
+a585635 (both changes) it passed every item. The models lie 35.4 ps to 9.1 ps
+(SS), 26.9 ps to 6.4 ps (TT) and 22.7 ps to 4.9 ps (FF) on the optimistic
+side of flat timing, for the missing derate as in A0, and no output's flat
+figure moved by more than 2.5 ps from A0's. This B0 layout is not signed off.
 
 Neither change is approved for release. The table gives what each one
 waits for.

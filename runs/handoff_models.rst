@@ -96,5 +96,8 @@ Not checked
 * The layout of 5bd3d06 could not be rerun, so its own figures with the
   limit are not known. The cause is shown on the copy, with parasitics
   estimated from placement.
-* No B0 database existed, so ``make handoff-b0`` was not run.
+* ``make handoff-b0`` ran once on the B0 layout built from commit a585635
+  and passed (``model-FF`` -22.7 to -4.9 ps, SS and TT as A0). Its first
+  try was stopped when the machine ran out of memory in the functional
+  constraints session, and the second ran through.
 * The session that moved ``scan_out[7]`` is not part of the repository.
