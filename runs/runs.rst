@@ -47,3 +47,6 @@ its real capacity.
 
 The time of CI on a clean clone, and the faults planted to show that each
 own check fails on a bad input, are recorded in ci_time.rst.
+
+The hand-off views are not runs of the flow. The record of their timing
+models on the A0 layout is ``handoff_models.rst``.
