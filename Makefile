@@ -11,7 +11,7 @@ include tools/checks.mk
 CONFIG   = signoff/ilkley_cip.toml
 SIGNOFF ?= signoff
 
-.PHONY: all bench early ci signoff own-checks clean picture
+.PHONY: all bench gate-check early ci signoff own-checks clean picture
 all: place
 
 # ------------------------------------------------------------------ function
@@ -20,6 +20,10 @@ all: place
 # runs them.
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
+
+# Gated clocks around the bench, with a probe in every clock gate cell.
+gate-check:
+	tests/gates/run.sh $(BUILD)/gates
 
 # Constraints and taps of the placed design before routing.
 early: $(VIEWS)/3_place.def
@@ -34,7 +38,7 @@ ci: bench ci-place early
 # Every result from the checkout to the GDS, the sign-off command on it, and
 # the project's own checks. An own check's miss fails the target unless
 # signoff/pending lists it under the check's name.
-OWN_CHECKS = xcheck scan-check-final clock-report final-checks
+OWN_CHECKS = xcheck gate-check scan-check-final clock-report final-checks
 
 signoff: final
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(BUILD)/signoff/full

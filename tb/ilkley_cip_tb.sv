@@ -1022,6 +1022,83 @@ module ilkley_cip_tb;
     run_segment(random_segment(generator, "after the reset sweep", 128, 64, 0));
   endtask
 
+  // ------------------------------------------------------------ idle stretches
+  // Each reset alone and both together, from an idle block and in mid-traffic,
+  // each followed by an idle stretch with every port quiet. The clock gate
+  // check runs this test with a probe in every gate.
+  localparam int IDLE_CYCLES = 300;
+
+  task automatic idle_stretch();
+    repeat (IDLE_CYCLES) @(posedge core_clk);
+  endtask
+
+  task automatic fabric_reset_alone();
+    @(posedge fabric_clk);
+    #0.2;
+    u_ahb.assert_reset();
+    #(RESET_MIN_NS);
+    u_ahb.release_reset();
+    reg_expect(REG_ID, ID_VALUE);
+  endtask
+
+  task automatic test_gates();
+    tb_generator generator;
+    tb_segment   segment;
+
+    generator = new(seed);
+    back_pressure(0);
+    run_segment(random_segment(generator, "before the idle stretches", 64, 64, 0));
+    idle_stretch();
+
+    // from an idle block
+    core_reset();
+    check_after_core_reset();
+    idle_stretch();
+    fabric_reset_alone();
+    idle_stretch();
+    reset_both();
+    idle_stretch();
+
+    // in mid-traffic
+    for (int kind = 0; kind < 3; kind++) begin
+      back_pressure(20);
+      segment = random_segment(generator, $sformatf("gates, reset kind %0d", kind), 64, 64, kind % 2);
+      configure(segment);
+      start_segment(segment);
+      repeat (generator.rng.range(300, 1500)) @(posedge core_clk);
+      #0.3;
+      case (kind)
+        0: begin
+          core_reset();
+          check_after_core_reset();
+        end
+        1: begin
+          fabric_reset_alone();
+          wait_segment(segment_budget(segment));
+        end
+        default: reset_both();
+      endcase
+      idle_stretch();
+    end
+
+    // test mode takes the synchronizer out of the reset term
+    test_mode = 1'b1;
+    @(posedge core_clk);
+    #0.3;
+    core_reset();
+    check_after_core_reset();
+    idle_stretch();
+    test_mode = 1'b0;
+    core_reset();
+    check_after_core_reset();
+
+    // The luma sequencer has no work in this picture but the units' bottom rows.
+    generator.p_cclm = 0;
+    back_pressure(0);
+    run_segment(random_segment(generator, "after the resets, without CCLM", 128, 128, 0));
+    idle_stretch();
+  endtask
+
   // ------------------------------------------------------------ registers
   task automatic test_regs();
     tb_generator   generator;
@@ -1250,6 +1327,7 @@ module ilkley_cip_tb;
       "reset_fabric": test_reset_fabric();
       "reset_sweep":  test_reset_sweep();
       "regs":         test_regs();
+      "gates":        test_gates();
       default:        tb_error($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge core_clk);
