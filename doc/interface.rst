@@ -198,13 +198,40 @@ with ``luma_res_last`` high on its last beat. Residuals are clipped to 16 bits.
 Reconstructed chroma
 ====================
 
-The Cb and Cr lane groups are independent. Each has its own valid, ready and
-sideband, and a beat on one group never waits for the other. A group sends
-the reconstructed samples of its TBs in stream order, each TB in raster order,
-four horizontally adjacent samples per beat. ``chroma_*_x`` and
+The Cb and Cr lane groups each have their own valid, ready and sideband. A
+group sends the reconstructed samples of its TBs in stream order, each TB in
+raster order, four horizontally adjacent samples per beat. ``chroma_*_x`` and
 ``chroma_*_y`` give the picture position of the beat's first sample and
 ``chroma_*_last`` marks the TB's last beat. The sideband belongs to its group
 and is held with the beat until it moves.
+
+The two groups are not independent. Both planes are predicted on one core,
+one TB at a time, in the merged stream order (Cb TB k, Cr TB k, Cb TB k+1,
+where TB k of each plane belongs to the k-th chroma transform unit), and a
+joint Cb-Cr or ACT unit sends one residual into both planes. A TB whose group
+is not ready holds the core. While one group's ready is low in the middle of
+a TB, the other group sends every TB that comes before that TB in the merged
+order, and it may then stop until the ready rises. The following table gives
+that distance for each kind of unit.
+
+=====================  ===============  =====================================
+Unit                   Ready held low   The other group sends at least
+=====================  ===============  =====================================
+ordinary               Cb, in TB k      Cr TBs up to k-1
+ordinary               Cr, in TB k      Cb TBs up to k
+joint Cb-Cr            Cb, in TB k      Cr TBs up to k-1
+joint Cb-Cr            Cr, in TB k      Cb TBs up to k
+ACT                    Cb, in TB k      Cr TBs up to k-1
+ACT                    Cr, in TB k      Cb TBs up to k
+=====================  ===============  =====================================
+
+In each of these cases the testbench's latency run saw the other group stop
+at exactly that TB and send no further beat while the ready stayed low. The
+filter partition must therefore never hold one group's ready low while it
+waits for a TB of the other group that comes later in the merged order. For
+example, it must not hold ``chroma_cb_ready`` low in Cb TB k until Cr TB k
+has arrived, since that wait never ends. Once the ready rises, both groups
+go on.
 
 AHB-Lite slave
 ==============

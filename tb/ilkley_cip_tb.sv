@@ -736,6 +736,75 @@ module ilkley_cip_tb;
     end
   endtask
 
+  // ------------------------------------------------------------ lane groups
+  // One group's ready is held low from the middle of its third TB. The other
+  // group must still send every TB ahead of the held TB in the merged order
+  // (Cb k, Cr k, Cb k+1), as the interface specification states.
+  localparam int LANE_HOLD_CYCLES = 600;
+
+  task automatic test_lane_groups(tb_generator generator);
+    string kinds [3] = '{"plain", "joint", "act"};
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int held = 1; held <= 2; held++) begin
+        hold_lane_group(generator, kinds[kind], held);
+      end
+    end
+  endtask
+
+  task automatic hold_lane_group(tb_generator generator, string kind, int held);
+    tb_segment segment;
+    longint    start;
+    longint    other_beats;
+    longint    last_move;
+    int        held_block;
+    int        held_beat;
+    int        other_block;
+    int        other_beat;
+    int        other_total;
+
+    segment = generator.load_cases($sformatf("tests/cases/lane_groups_%s.txt", kind));
+    configure(segment);
+    start_segment(segment);
+    start = cycle;
+    while (((held == 1) ? (u_cb.block_index < 2 || u_cb.beat_index < 4)
+                        : (u_cr.block_index < 2 || u_cr.beat_index < 4)) && cycle - start < 20_000) begin
+      @(posedge core_clk);
+    end
+    if (held == 1) begin
+      cb_hold = 1;
+    end else begin
+      cr_hold = 1;
+    end
+    repeat (2) @(posedge core_clk);
+    held_block  = (held == 1) ? u_cb.block_index : u_cr.block_index;
+    held_beat   = (held == 1) ? u_cb.beat_index : u_cr.beat_index;
+    other_beats = (held == 1) ? u_cr.beats_taken : u_cb.beats_taken;
+    start       = cycle;
+    last_move   = cycle;
+    repeat (LANE_HOLD_CYCLES) begin
+      @(posedge core_clk);
+      if (((held == 1) ? u_cr.beats_taken : u_cb.beats_taken) != other_beats) begin
+        other_beats = (held == 1) ? u_cr.beats_taken : u_cb.beats_taken;
+        last_move   = cycle;
+      end
+    end
+    other_block = (held == 1) ? u_cr.block_index : u_cb.block_index;
+    other_beat  = (held == 1) ? u_cr.beat_index : u_cb.beat_index;
+    other_total = (held == 1) ? segment.cr_blocks.size() : segment.cb_blocks.size();
+    $display("lane groups, %s units, %s held at beat %0d of TB %0d: the other group reached beat %0d of TB %0d of %0d, last beat %0d cycles into the hold",
+             kind, (held == 1) ? "Cb" : "Cr", held_beat, held_block, other_beat, other_block, other_total,
+             last_move - start);
+    if (other_block < held_block + held - 1) begin
+      tb_error($sformatf("lane groups, %s units: the other group stopped before TB %0d while %s was held in TB %0d",
+                         kind, held_block + held - 1, (held == 1) ? "Cb" : "Cr", held_block));
+    end
+    cb_hold       = 0;
+    cr_hold       = 0;
+    last_progress = cycle;
+    wait_segment(segment_budget(segment));
+    report_segment(segment);
+  endtask
+
   // ------------------------------------------------------------ CCLM everywhere
   task automatic test_cclm();
     tb_generator generator;
@@ -764,6 +833,7 @@ module ilkley_cip_tb;
     if (bound_16_checked == 0 || bound_15_checked == 0) begin
       tb_error($sformatf("loop bounds checked %0d and %0d times", bound_16_checked, bound_15_checked));
     end
+    test_lane_groups(generator);
   endtask
 
   // ------------------------------------------------------------ core reset in traffic

@@ -287,9 +287,10 @@ package ilkley_tb_pkg;
   int luma_latency;
   int recon_delay;
 
-  // luma residual and Cb ports held off by a test
+  // luma residual and chroma ports held off by a test
   bit res_hold;
   bit cb_hold;
+  bit cr_hold;
 
   // loop bounds seen
   int bound_16_checked;
@@ -331,6 +332,7 @@ package ilkley_tb_pkg;
     recon_delay          = 8;
     res_hold             = 0;
     cb_hold              = 0;
+    cr_hold              = 0;
     bound_16_checked     = 0;
     bound_16_worst       = 0;
     bound_15_checked     = 0;

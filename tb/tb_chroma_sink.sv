@@ -21,6 +21,7 @@ module tb_chroma_sink #(
 
   int     block_index = 0;
   int     beat_index  = 0;
+  longint beats_taken = 0;
   longint ready_low   = -1;
   string  name        = (PLANE == 1) ? "Cb" : "Cr";
 
@@ -123,6 +124,7 @@ module tb_chroma_sink #(
       check_chain(block);
     end
     beat_index++;
+    beats_taken++;
     outstanding--;
 
     unit = seg.units[block.unit];
@@ -157,7 +159,7 @@ module tb_chroma_sink #(
       if (!ready) begin
         ready_low = cycle;
       end
-      ready <= !(PLANE == 1 && cb_hold) && ((chroma_ready_percent >= 100) || chroma_random.chance(chroma_ready_percent));
+      ready <= !(PLANE == 1 && cb_hold) && !(PLANE == 2 && cr_hold) && ((chroma_ready_percent >= 100) || chroma_random.chance(chroma_ready_percent));
     end
   end
 
