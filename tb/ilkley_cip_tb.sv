@@ -833,7 +833,23 @@ module ilkley_cip_tb;
     if (bound_16_checked == 0 || bound_15_checked == 0) begin
       tb_error($sformatf("loop bounds checked %0d and %0d times", bound_16_checked, bound_15_checked));
     end
+    test_large_then_dependent(generator);
     test_lane_groups(generator);
+  endtask
+
+  // Large TBs, each followed by a TB that reads it, in both planes. Under
+  // +l2_every_tb every kind of dependent TB must have been checked.
+  task automatic test_large_then_dependent(tb_generator generator);
+    int checked_before [5];
+    checked_before = bound_15_kind;
+    run_segment(generator.load_cases("tests/cases/large_then_dependent.txt"));
+    for (int kind = KIND_PLAIN; kind <= KIND_ACT; kind++) begin
+      $display("15-cycle bound behind large TBs: %0d %s TBs checked", bound_15_kind[kind] - checked_before[kind],
+               KIND_NAME[kind]);
+      if (l2_every_tb && kind != KIND_PLAIN && bound_15_kind[kind] == checked_before[kind]) begin
+        tb_error($sformatf("no %s TB was checked behind a large TB", KIND_NAME[kind]));
+      end
+    end
   endtask
 
   // ------------------------------------------------------------ core reset in traffic
@@ -1364,6 +1380,11 @@ module ilkley_cip_tb;
   task automatic finish();
     $display("loop bounds: 16-cycle residual bound checked %0d times (worst %0d), 15-cycle chroma bound %0d times (worst %0d)",
              bound_16_checked, bound_16_worst, bound_15_checked, bound_15_worst);
+    if (l2_every_tb) begin
+      $display("15-cycle chroma bound by kind: %0d without residual, %0d coded, %0d CCLM, %0d joint Cb-Cr, %0d ACT",
+               bound_15_kind[KIND_PLAIN], bound_15_kind[KIND_CODED], bound_15_kind[KIND_CCLM],
+               bound_15_kind[KIND_JOINT], bound_15_kind[KIND_ACT]);
+    end
     $display("luma requests answered: %0d", requests_total);
     if (errors != 0) begin
       $display("%0d errors", errors);

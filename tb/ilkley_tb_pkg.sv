@@ -227,6 +227,8 @@ package ilkley_tb_pkg;
     int     y;
     int     w;
     int     h;
+    longint accepted = -1;
+    longint answered = -1;
   endclass
 
   typedef enum int {AHB_OKAY, AHB_ERROR, AHB_ABORTED} ahb_response_e;
@@ -292,11 +294,29 @@ package ilkley_tb_pkg;
   bit cb_hold;
   bit cr_hold;
 
-  // loop bounds seen
+  // loop bounds seen, and the 15-cycle bound by kind of dependent TB
   int bound_16_checked;
   int bound_16_worst;
   int bound_15_checked;
   int bound_15_worst;
+  int bound_15_kind [5];
+
+  localparam int KIND_PLAIN = 0;
+  localparam int KIND_CODED = 1;
+  localparam int KIND_CCLM  = 2;
+  localparam int KIND_JOINT = 3;
+  localparam int KIND_ACT   = 4;
+  localparam string KIND_NAME [5] = '{"no residual", "coded", "CCLM", "joint Cb-Cr", "ACT"};
+
+  // The 15-cycle bound is checked behind every dependent TB with +l2_every_tb,
+  // and otherwise only where the other plane's TBs around it are 4x4.
+  bit l2_every_tb;
+
+  // last cycles with either chroma ready low and with the residual ready low,
+  // and every luma request of the segment
+  longint    chroma_ready_low;
+  longint    res_ready_low;
+  tb_request luma_requests[$];
 
   tb_random link_random;
   tb_random luma_random;
@@ -337,6 +357,10 @@ package ilkley_tb_pkg;
     bound_16_worst       = 0;
     bound_15_checked     = 0;
     bound_15_worst       = 0;
+    bound_15_kind        = '{default: 0};
+    l2_every_tb          = $test$plusargs("l2_every_tb");
+    chroma_ready_low     = -1;
+    res_ready_low        = -1;
     link_random          = new(seed + 1);
     luma_random          = new(seed + 2);
     chroma_random        = new(seed + 3);

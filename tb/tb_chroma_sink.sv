@@ -58,6 +58,165 @@ module tb_chroma_sink #(
     return !block.coded && block.joint_mode == 0 && !block.act && block.mode < 81;
   endfunction
 
+  function automatic int kind_of(tb_block block);
+    if (block.act) begin
+      return KIND_ACT;
+    end
+    if (block.joint_mode != 0) begin
+      return KIND_JOINT;
+    end
+    if (block.mode >= 81) begin
+      return KIND_CCLM;
+    end
+    return block.coded ? KIND_CODED : KIND_PLAIN;
+  endfunction
+
+  function automatic bit needs_residual(tb_block block);
+    return block.coded || block.joint_mode != 0 || block.act;
+  endfunction
+
+  // Cycles from a transform's last input to its first residual beat, with room
+  // to spare: the column pass of a 64-row TB outlasts its coefficients, and the
+  // row pass stages up to 32 words first.
+  function automatic longint transform_margin(tb_block block);
+    int region_w;
+    int region_h;
+    region_w = (block.w > 32) ? 32 : block.w;
+    region_h = (block.h > 32) ? 32 : block.h;
+    return 48 + 2 * region_w + region_w * (block.h - region_h) / 4;
+  endfunction
+
+  function automatic tb_block partner_of(tb_block block, int comp);
+    for (int i = block.index - 3; i <= block.index + 3; i++) begin
+      if (i >= 0 && i < seg.blocks.size() && seg.blocks[i].comp == comp && seg.blocks[i].x == block.x
+          && seg.blocks[i].y == block.y && seg.blocks[i].act == block.act) begin
+        return seg.blocks[i];
+      end
+    end
+    return null;
+  endfunction
+
+  // The latest cycle by which the TB's residual waits in its loop, judged from
+  // the ports, or -1 while that cannot be told. The transform returns residuals
+  // in grant order and a loop holds only a few beats of them, so a residual of
+  // the other plane granted earlier must have left first. A luma TB still owed
+  // when the TB starts was granted after it, so only luma TBs that have left
+  // count.
+  function automatic longint residual_waiting(tb_block block);
+    longint  ready;
+    tb_block own_luma;
+    tb_block job;
+    tb_block other;
+    longint  margin;
+
+    if (!needs_residual(block)) begin
+      return 0;
+    end
+    margin   = transform_margin(block);
+    own_luma = block.act ? partner_of(block, 0) : null;
+
+    if (block.act && PLANE == 1) begin
+      // B leaves beside G on the luma residual port
+      if (own_luma == null || own_luma.out_first < 0) begin
+        return -1;
+      end
+      ready = own_luma.out_first;
+    end else if ((block.act || block.joint_mode != 0) && PLANE == 2) begin
+      // the Cr residual follows the last beat of the unit's Cb residual
+      other = partner_of(block, 1);
+      if (other == null || other.out_last < 0) begin
+        return -1;
+      end
+      ready = other.out_last + margin;
+    end else begin
+      job = block;
+      if (block.joint_mode == 3) begin
+        job = partner_of(block, 2);
+      end
+      if (job == null || job.link_last < 0) begin
+        return -1;
+      end
+      ready = job.link_last + margin;
+    end
+
+    foreach (seg.blocks[i]) begin
+      tb_block contender;
+      contender = seg.blocks[i];
+      if (contender.comp == PLANE || contender == own_luma || !needs_residual(contender)) begin
+        continue;
+      end
+      if (contender.comp == 0 && contender.out_last < 0) begin
+        continue;
+      end
+      if (i > block.index && contender.comp != 0) begin
+        continue;
+      end
+      if (contender.out_last < 0) begin
+        return -1;
+      end
+      if (contender.out_last + margin > ready) begin
+        ready = contender.out_last + margin;
+      end
+    end
+    return ready;
+  endfunction
+
+  // A CCLM TB's luma is in once the request for its co-located block has been
+  // answered. The Cb and Cr TBs of a unit each request it, Cb first.
+  function automatic bit luma_delivered(tb_block block, longint by);
+    tb_block partner;
+    int      wanted;
+    wanted = 1;
+    if (PLANE == 2) begin
+      partner = partner_of(block, 1);
+      if (partner != null && partner.mode >= 81) begin
+        wanted = 2;
+      end
+    end
+    foreach (luma_requests[i]) begin
+      if (luma_requests[i].accepted >= block.link_first && luma_requests[i].x == block.x
+          && luma_requests[i].y == block.y && luma_requests[i].w == block.w && luma_requests[i].h == block.h) begin
+        wanted--;
+        if (wanted == 0) begin
+          return luma_requests[i].answered >= 0 && luma_requests[i].answered <= by;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  // Every dependent TB: its first beat leaves within 15 cycles of the previous
+  // TB's last beat in its group, with both groups ready since then, its header
+  // taken before the previous TB started, its residual waiting and, for CCLM,
+  // its luma delivered.
+  function automatic void check_chain_every(tb_block block, tb_block previous);
+    longint residual;
+    longint interval;
+    if (chroma_ready_percent < 100 || chroma_ready_low >= previous.out_last) begin
+      return;
+    end
+    if (block.act && res_ready_low >= previous.out_last) begin
+      return;
+    end
+    if (block.mode >= 81 && !luma_delivered(block, previous.out_last)) begin
+      return;
+    end
+    residual = residual_waiting(block);
+    if (residual < 0 || residual > previous.out_last) begin
+      return;
+    end
+    interval = block.out_first - previous.out_last;
+    bound_15_checked++;
+    bound_15_kind[kind_of(block)]++;
+    if (interval > bound_15_worst) begin
+      bound_15_worst = int'(interval);
+    end
+    if (interval > 15) begin
+      tb_error($sformatf("%s: first beat %0d cycles after the last beat of %s, bound 15",
+                         block.describe(), interval, previous.describe()));
+    end
+  endfunction
+
   // A dependent TB starts within 14 cycles of the last reconstructed sample, 15 at
   // this port. Both planes share the predictor, so the bound is checked where the
   // TB and every chroma TB of either plane around it need neither residual nor luma,
@@ -70,6 +229,12 @@ module tb_chroma_sink #(
     end
     previous = block_at(block_index - 1);
     if (block.link_first < 0 || previous.out_first < 0 || block.link_first > previous.out_first) begin
+      return;
+    end
+    if (l2_every_tb) begin
+      if (depends_on(block, previous)) begin
+        check_chain_every(block, previous);
+      end
       return;
     end
     if (chroma_ready_percent < 100 || ready_low >= previous.out_last || !depends_on(block, previous)) begin
@@ -157,7 +322,8 @@ module tb_chroma_sink #(
         take_beat();
       end
       if (!ready) begin
-        ready_low = cycle;
+        ready_low        = cycle;
+        chroma_ready_low = cycle;
       end
       ready <= !(PLANE == 1 && cb_hold) && !(PLANE == 2 && cr_hold) && ((chroma_ready_percent >= 100) || chroma_random.chance(chroma_ready_percent));
     end

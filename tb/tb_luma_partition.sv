@@ -34,7 +34,6 @@ module tb_luma_partition (
   int     res_block        = 0;
   int     res_beat         = 0;
   int     next_recon       = 0;
-  longint res_ready_low    = -1;
   int     served_beats     = 0;
   longint answer_at        = -1;
 
@@ -47,6 +46,7 @@ module tb_luma_partition (
 
   function automatic void flush();
     requests.delete();
+    luma_requests.delete();
     res_block    = 0;
     res_beat     = 0;
     next_recon   = 0;
@@ -254,6 +254,8 @@ module tb_luma_partition (
         request.y = luma_req_y;
         request.w = luma_req_width;
         request.h = luma_req_height;
+        request.accepted = cycle;
+        luma_requests.push_back(request);
         requests_total++;
         check_request(request);
         requests.push_back(request);
@@ -270,6 +272,7 @@ module tb_luma_partition (
         served_beats++;
         request = requests[0];
         if (served_beats * 4 >= request.w * request.h) begin
+          request.answered = cycle;
           void'(requests.pop_front());
           served_beats = 0;
           answer_at    = -1;
