@@ -228,7 +228,7 @@ package ilkley_tb_pkg;
     int     w;
     int     h;
     longint accepted = -1;
-    longint answered = -1;
+    longint offered  = -1;
   endclass
 
   typedef enum int {AHB_OKAY, AHB_ERROR, AHB_ABORTED} ahb_response_e;

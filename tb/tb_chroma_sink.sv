@@ -161,8 +161,11 @@ module tb_chroma_sink #(
     return ready;
   endfunction
 
-  // A CCLM TB's luma is in once the request for its co-located block has been
-  // answered. The Cb and Cr TBs of a unit each request it, Cb first.
+  // A CCLM TB's luma counts as delivered once the luma partition has offered
+  // the request for its co-located block early enough to send it whole at one
+  // beat per cycle. The block may take it later, because it holds luma_rec_ready
+  // low until the CCLM job can enter the shared core, and that wait is the
+  // block's own. The Cb and Cr TBs of a unit each request it, Cb first.
   function automatic bit luma_delivered(tb_block block, longint by);
     tb_block partner;
     int      wanted;
@@ -178,7 +181,8 @@ module tb_chroma_sink #(
           && luma_requests[i].y == block.y && luma_requests[i].w == block.w && luma_requests[i].h == block.h) begin
         wanted--;
         if (wanted == 0) begin
-          return luma_requests[i].answered >= 0 && luma_requests[i].answered <= by;
+          return luma_requests[i].offered >= 0
+                 && luma_requests[i].offered + luma_requests[i].w * luma_requests[i].h / 4 <= by;
         end
       end
     end

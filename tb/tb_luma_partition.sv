@@ -272,7 +272,6 @@ module tb_luma_partition (
         served_beats++;
         request = requests[0];
         if (served_beats * 4 >= request.w * request.h) begin
-          request.answered = cycle;
           void'(requests.pop_front());
           served_beats = 0;
           answer_at    = -1;
@@ -296,6 +295,9 @@ module tb_luma_partition (
               end else begin
                 data[10 * i +: 10] = '0;
               end
+            end
+            if (request.offered < 0) begin
+              request.offered = cycle;
             end
             luma_rec_valid <= 1'b1;
             luma_rec_data  <= data;
