@@ -736,6 +736,75 @@ module ilkley_cip_tb;
     end
   endtask
 
+  // ------------------------------------------------------------ lane groups
+  // One group's ready is held low from the middle of its third TB. The other
+  // group must still send every TB ahead of the held TB in the merged order
+  // (Cb k, Cr k, Cb k+1), as the interface specification states.
+  localparam int LANE_HOLD_CYCLES = 600;
+
+  task automatic test_lane_groups(tb_generator generator);
+    string kinds [3] = '{"plain", "joint", "act"};
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int held = 1; held <= 2; held++) begin
+        hold_lane_group(generator, kinds[kind], held);
+      end
+    end
+  endtask
+
+  task automatic hold_lane_group(tb_generator generator, string kind, int held);
+    tb_segment segment;
+    longint    start;
+    longint    other_beats;
+    longint    last_move;
+    int        held_block;
+    int        held_beat;
+    int        other_block;
+    int        other_beat;
+    int        other_total;
+
+    segment = generator.load_cases($sformatf("tests/cases/lane_groups_%s.txt", kind));
+    configure(segment);
+    start_segment(segment);
+    start = cycle;
+    while (((held == 1) ? (u_cb.block_index < 2 || u_cb.beat_index < 4)
+                        : (u_cr.block_index < 2 || u_cr.beat_index < 4)) && cycle - start < 20_000) begin
+      @(posedge core_clk);
+    end
+    if (held == 1) begin
+      cb_hold = 1;
+    end else begin
+      cr_hold = 1;
+    end
+    repeat (2) @(posedge core_clk);
+    held_block  = (held == 1) ? u_cb.block_index : u_cr.block_index;
+    held_beat   = (held == 1) ? u_cb.beat_index : u_cr.beat_index;
+    other_beats = (held == 1) ? u_cr.beats_taken : u_cb.beats_taken;
+    start       = cycle;
+    last_move   = cycle;
+    repeat (LANE_HOLD_CYCLES) begin
+      @(posedge core_clk);
+      if (((held == 1) ? u_cr.beats_taken : u_cb.beats_taken) != other_beats) begin
+        other_beats = (held == 1) ? u_cr.beats_taken : u_cb.beats_taken;
+        last_move   = cycle;
+      end
+    end
+    other_block = (held == 1) ? u_cr.block_index : u_cb.block_index;
+    other_beat  = (held == 1) ? u_cr.beat_index : u_cb.beat_index;
+    other_total = (held == 1) ? segment.cr_blocks.size() : segment.cb_blocks.size();
+    $display("lane groups, %s units, %s held at beat %0d of TB %0d: the other group reached beat %0d of TB %0d of %0d, last beat %0d cycles into the hold",
+             kind, (held == 1) ? "Cb" : "Cr", held_beat, held_block, other_beat, other_block, other_total,
+             last_move - start);
+    if (other_block < held_block + held - 1) begin
+      tb_error($sformatf("lane groups, %s units: the other group stopped before TB %0d while %s was held in TB %0d",
+                         kind, held_block + held - 1, (held == 1) ? "Cb" : "Cr", held_block));
+    end
+    cb_hold       = 0;
+    cr_hold       = 0;
+    last_progress = cycle;
+    wait_segment(segment_budget(segment));
+    report_segment(segment);
+  endtask
+
   // ------------------------------------------------------------ CCLM everywhere
   task automatic test_cclm();
     tb_generator generator;
@@ -763,6 +832,23 @@ module ilkley_cip_tb;
     run_segment(generator.build("isolated 4x4 TBs", 32, 32, 0, recipes));
     if (bound_16_checked == 0 || bound_15_checked == 0) begin
       tb_error($sformatf("loop bounds checked %0d and %0d times", bound_16_checked, bound_15_checked));
+    end
+    test_large_then_dependent(generator);
+    test_lane_groups(generator);
+  endtask
+
+  // Large TBs, each followed by a TB that reads it, in both planes. Under
+  // +l2_every_tb every kind of dependent TB must have been checked.
+  task automatic test_large_then_dependent(tb_generator generator);
+    int checked_before [5];
+    checked_before = bound_15_kind;
+    run_segment(generator.load_cases("tests/cases/large_then_dependent.txt"));
+    for (int kind = KIND_PLAIN; kind <= KIND_ACT; kind++) begin
+      $display("15-cycle bound behind large TBs: %0d %s TBs checked", bound_15_kind[kind] - checked_before[kind],
+               KIND_NAME[kind]);
+      if (l2_every_tb && kind != KIND_PLAIN && bound_15_kind[kind] == checked_before[kind]) begin
+        tb_error($sformatf("no %s TB was checked behind a large TB", KIND_NAME[kind]));
+      end
     end
   endtask
 
@@ -1022,6 +1108,83 @@ module ilkley_cip_tb;
     run_segment(random_segment(generator, "after the reset sweep", 128, 64, 0));
   endtask
 
+  // ------------------------------------------------------------ idle stretches
+  // Each reset alone and both together, from an idle block and in mid-traffic,
+  // each followed by an idle stretch with every port quiet. The clock gate
+  // check runs this test with a probe in every gate.
+  localparam int IDLE_CYCLES = 300;
+
+  task automatic idle_stretch();
+    repeat (IDLE_CYCLES) @(posedge core_clk);
+  endtask
+
+  task automatic fabric_reset_alone();
+    @(posedge fabric_clk);
+    #0.2;
+    u_ahb.assert_reset();
+    #(RESET_MIN_NS);
+    u_ahb.release_reset();
+    reg_expect(REG_ID, ID_VALUE);
+  endtask
+
+  task automatic test_gates();
+    tb_generator generator;
+    tb_segment   segment;
+
+    generator = new(seed);
+    back_pressure(0);
+    run_segment(random_segment(generator, "before the idle stretches", 64, 64, 0));
+    idle_stretch();
+
+    // from an idle block
+    core_reset();
+    check_after_core_reset();
+    idle_stretch();
+    fabric_reset_alone();
+    idle_stretch();
+    reset_both();
+    idle_stretch();
+
+    // in mid-traffic
+    for (int kind = 0; kind < 3; kind++) begin
+      back_pressure(20);
+      segment = random_segment(generator, $sformatf("gates, reset kind %0d", kind), 64, 64, kind % 2);
+      configure(segment);
+      start_segment(segment);
+      repeat (generator.rng.range(300, 1500)) @(posedge core_clk);
+      #0.3;
+      case (kind)
+        0: begin
+          core_reset();
+          check_after_core_reset();
+        end
+        1: begin
+          fabric_reset_alone();
+          wait_segment(segment_budget(segment));
+        end
+        default: reset_both();
+      endcase
+      idle_stretch();
+    end
+
+    // test mode takes the synchronizer out of the reset term
+    test_mode = 1'b1;
+    @(posedge core_clk);
+    #0.3;
+    core_reset();
+    check_after_core_reset();
+    idle_stretch();
+    test_mode = 1'b0;
+    core_reset();
+    check_after_core_reset();
+
+    // The luma sequencer has no work in this picture but the units' bottom rows.
+    generator.p_cclm = 0;
+    back_pressure(0);
+    run_segment(random_segment(generator, "after the resets, without CCLM", 128, 128, 0));
+    idle_stretch();
+  endtask
+
   // ------------------------------------------------------------ registers
   task automatic test_regs();
     tb_generator   generator;
@@ -1217,6 +1380,11 @@ module ilkley_cip_tb;
   task automatic finish();
     $display("loop bounds: 16-cycle residual bound checked %0d times (worst %0d), 15-cycle chroma bound %0d times (worst %0d)",
              bound_16_checked, bound_16_worst, bound_15_checked, bound_15_worst);
+    if (l2_every_tb) begin
+      $display("15-cycle chroma bound by kind: %0d without residual, %0d coded, %0d CCLM, %0d joint Cb-Cr, %0d ACT",
+               bound_15_kind[KIND_PLAIN], bound_15_kind[KIND_CODED], bound_15_kind[KIND_CCLM],
+               bound_15_kind[KIND_JOINT], bound_15_kind[KIND_ACT]);
+    end
     $display("luma requests answered: %0d", requests_total);
     if (errors != 0) begin
       $display("%0d errors", errors);
@@ -1250,6 +1418,7 @@ module ilkley_cip_tb;
       "reset_fabric": test_reset_fabric();
       "reset_sweep":  test_reset_sweep();
       "regs":         test_regs();
+      "gates":        test_gates();
       default:        tb_error($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(posedge core_clk);
