@@ -85,7 +85,7 @@ index 554487a..0ddfe1a 100644
      longint start;
      start = cycle;
 diff --git a/tb/plan.rst b/tb/plan.rst
-index d50205c..238c2f8 100644
+index d50205c..29418ce 100644
 --- a/tb/plan.rst
 +++ b/tb/plan.rst
 @@ -95,6 +95,11 @@ transform order                in the transform order case, the last luma TB
@@ -110,7 +110,7 @@ index d50205c..238c2f8 100644
  ``+test=act +seed=5``                  ACT CUs in every combination of coded       R-4
                                         flags and joint modes, without and with
                                         back-pressure
-@@ -204,6 +210,33 @@ holds ``luma_res_ready`` low until the coded Cb TB waits beside luma TBs
+@@ -204,6 +210,35 @@ holds ``luma_res_ready`` low until the coded Cb TB waits beside luma TBs
  that the transform has not yet taken. When the residual port is released
  the Cb TB must be granted first.
  
@@ -138,29 +138,31 @@ index d50205c..238c2f8 100644
 +                            grant
 +==========================  ================================================
 +
-+The throughput and loop bounds of revision B0 are those of the workload and
-+latency runs, which run unchanged.
++In the third case the eligible Cb TB's first beat also waits for the Cb TBs
++ahead of it in the stream, so the luma TB behind the waiting TB is the
++decisive one there. The throughput and loop bounds of revision B0 are those
++of the workload and latency runs, which run unchanged.
 +
  In the reset sweep a PIC_SIZE write or a STALL_CB read is started, and the
  reset is asserted at each nanosecond from the start of its address phase until
  4 ns after such a transfer would end. The transfer must end with OKAY, with
-@@ -233,6 +266,10 @@ stream progress            design revisions that stop on ACT and joint TUs
+@@ -233,6 +268,10 @@ stream progress            design revisions that stop on ACT and joint TUs
  clock period               a run with a 1ns/1ns timescale
  transform order            a design variant whose link register marks every
                             header that waits there as CCLM
-+luma favour                the arbiter of revision A0, which has no favour,
-+                           and design variants that favour luma whatever the
-+                           luma wait count, or that do not count a favoured
-+                           grant as the last grant
++luma favour                the arbiter of revision A0, which has no favour
++                           (first two cases), and design variants that
++                           favour luma whatever the luma wait count, or that
++                           do not count a favoured grant as the last grant
  wide angle case file       design variants that drop one side reference or
                             one group of the extended main reference
  tall TB case file          design variants that average the top references
 diff --git a/tests/cases/luma_favour_cclm.txt b/tests/cases/luma_favour_cclm.txt
 new file mode 100644
-index 0000000..0b12170
+index 0000000..51fc42e
 --- /dev/null
 +++ b/tests/cases/luma_favour_cclm.txt
-@@ -0,0 +1,59 @@
+@@ -0,0 +1,57 @@
 +# ============================================================================
 +# luma_favour_cclm.txt : stalled CCLM Cr TB favours the luma loop
 +# ============================================================================
@@ -177,10 +179,10 @@ index 0000000..0b12170
 +# so that their coefficients fit in the loops' coefficient FIFOs and the
 +# link moves on to unit (64,0). The planar Cb TB is then eligible, the CCLM
 +# Cr TB waits for the 4x4 luma TBs, and the last grant went to luma. Unit
-+# (64,0) is a single tree with a coded 8x8 luma TB, which the Cr TB does not
-+# wait for.
++# (64,0), 8 columns of which are inside the picture, is a single tree with a
++# coded 8x8 luma TB, which the Cr TB does not wait for.
 +
-+picture 128 64 0
++picture 72 64 0
 +
 +# unit (0,0), luma tree
 +cu 1   0   0 32 32 18  0 0 1 0 0 0 0 0
@@ -209,23 +211,21 @@ index 0000000..0b12170
 +cu 2   0  32 32 32  0  2 0 0 0 0 0 0 0
 +cu 2  32  32 32 32  0 66 0 0 0 0 0 0 0
 +
-+# unit (64,0), single tree
++# unit (64,0), single tree, 8 columns inside the picture
 +cu 0  64   0  8  8  2  1 0 1 0 0 0 0 0
-+cu 0  72   0  8  8 18 50 0 0 0 0 0 0 0
-+cu 0  64   8  8  8 34 18 0 0 0 0 0 0 0
-+cu 0  72   8  8  8 50  1 0 0 0 0 0 0 0
-+cu 0  80   0 16 16 66  0 0 0 0 0 0 0 0
-+cu 0  64  16 16 16  1  1 0 0 0 0 0 0 0
-+cu 0  80  16 16 16  0 34 0 0 0 0 0 0 0
-+cu 0  96   0 32 32  1  1 0 0 0 0 0 0 0
-+cu 0  64  32 32 32  0  2 0 0 0 0 0 0 0
-+cu 0  96  32 32 32  2 66 0 0 0 0 0 0 0
++cu 0  64   8  8  8 18 50 0 0 0 0 0 0 0
++cu 0  64  16  8  8 34 18 0 0 0 0 0 0 0
++cu 0  64  24  8  8 50  1 0 0 0 0 0 0 0
++cu 0  64  32  8  8 66  0 0 0 0 0 0 0 0
++cu 0  64  40  8  8  1  1 0 0 0 0 0 0 0
++cu 0  64  48  8  8  0 34 0 0 0 0 0 0 0
++cu 0  64  56  8  8  2 66 0 0 0 0 0 0 0
 diff --git a/tests/cases/luma_favour_joint.txt b/tests/cases/luma_favour_joint.txt
 new file mode 100644
-index 0000000..50580c4
+index 0000000..32e454f
 --- /dev/null
 +++ b/tests/cases/luma_favour_joint.txt
-@@ -0,0 +1,54 @@
+@@ -0,0 +1,52 @@
 +# ============================================================================
 +# luma_favour_joint.txt : stalled joint Cb TB favours the luma loop
 +# ============================================================================
@@ -240,7 +240,7 @@ index 0000000..50580c4
 +# residual. The planar Cr TB is eligible and the round robin would grant it
 +# after luma, but the joint Cb TB waits for every luma TB of unit (0,0).
 +
-+picture 128 64 0
++picture 72 64 0
 +
 +# unit (0,0), luma tree
 +cu 1   0   0 32 32 18  0 0 1 0 0 0 0 0
@@ -269,17 +269,15 @@ index 0000000..50580c4
 +cu 2   0  32 32 32  0  2 0 0 0 0 0 0 0
 +cu 2  32  32 32 32  0 66 0 0 0 0 0 0 0
 +
-+# unit (64,0), single tree
++# unit (64,0), single tree, 8 columns inside the picture
 +cu 0  64   0  8  8  2  1 0 1 0 0 0 0 0
-+cu 0  72   0  8  8 18 50 0 0 0 0 0 0 0
-+cu 0  64   8  8  8 34 18 0 0 0 0 0 0 0
-+cu 0  72   8  8  8 50  1 0 0 0 0 0 0 0
-+cu 0  80   0 16 16 66  0 0 0 0 0 0 0 0
-+cu 0  64  16 16 16  1  1 0 0 0 0 0 0 0
-+cu 0  80  16 16 16  0 34 0 0 0 0 0 0 0
-+cu 0  96   0 32 32  1  1 0 0 0 0 0 0 0
-+cu 0  64  32 32 32  0  2 0 0 0 0 0 0 0
-+cu 0  96  32 32 32  2 66 0 0 0 0 0 0 0
++cu 0  64   8  8  8 18 50 0 0 0 0 0 0 0
++cu 0  64  16  8  8 34 18 0 0 0 0 0 0 0
++cu 0  64  24  8  8 50  1 0 0 0 0 0 0 0
++cu 0  64  32  8  8 66  0 0 0 0 0 0 0 0
++cu 0  64  40  8  8  1  1 0 0 0 0 0 0 0
++cu 0  64  48  8  8  0 34 0 0 0 0 0 0 0
++cu 0  64  56  8  8  2 66 0 0 0 0 0 0 0
 diff --git a/tests/cases/luma_favour_order.txt b/tests/cases/luma_favour_order.txt
 new file mode 100644
 index 0000000..54a2313

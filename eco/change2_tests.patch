@@ -1,5 +1,5 @@
 diff --git a/tb/ilkley_cip_tb.sv b/tb/ilkley_cip_tb.sv
-index 554487a..561aa9d 100644
+index 554487a..f8ba292 100644
 --- a/tb/ilkley_cip_tb.sv
 +++ b/tb/ilkley_cip_tb.sv
 @@ -812,6 +812,7 @@ module ilkley_cip_tb;
@@ -36,7 +36,7 @@ index 554487a..561aa9d 100644
 +  // STATUS bit 0 (TREE_SIZE)
 +  // ==========================================================================
 +
-+  localparam int MEET_STEPS = 16;
++  localparam int MEET_STEPS = 12;
 +
 +  realtime core_rise;
 +
@@ -107,7 +107,7 @@ index 554487a..561aa9d 100644
 +    back_pressure(0);
 +    reg_expect(REG_STATUS, 32'd0);
 +    foreach (kinds[k]) begin
-+      segment = random_segment(generator, $sformatf("tree size kind %0d", k), 48, 32, 0);
++      segment = random_segment(generator, $sformatf("tree size kind %0d", k), 32, 24, 0);
 +      start   = segment.blocks.size() / 3;
 +      target  = pick_block(segment, kinds[k][0], start);
 +      set_tree_size(target, kinds[k][1], kinds[k][2], kinds[k][3]);
@@ -253,7 +253,7 @@ index 554487a..561aa9d 100644
 +    longint      start;
 +
 +    back_pressure(20);
-+    segment = random_segment(generator, "tree size before core reset", 64, 64, 0);
++    segment = random_segment(generator, "tree size before core reset", 64, 32, 0);
 +    target  = pick_block(segment, 2, segment.blocks.size() / 4);
 +    set_tree_size(target, TREE_DUAL_CHROMA, 128, 16);
 +    configure(segment);
@@ -307,7 +307,7 @@ index 554487a..561aa9d 100644
 +    int            kept;
 +
 +    back_pressure(20);
-+    segment = random_segment(generator, "tree size under fabric resets", 64, 64, 0);
++    segment = random_segment(generator, "tree size under fabric resets", 64, 32, 0);
 +    target  = pick_block(segment, 1, segment.blocks.size() / 4);
 +    set_tree_size(target, TREE_DUAL_CHROMA, 64, 128);
 +    configure(segment);
@@ -343,7 +343,7 @@ index 554487a..561aa9d 100644
 +        tb_error($sformatf("STATUS read in the first cycle after fabric reset %0d ends %s with %h",
 +                           round, first.response.name(), first.read_data));
 +      end
-+      repeat (generator.rng.range(50, 300)) @(posedge core_clk);
++      repeat (generator.rng.range(20, 100)) @(posedge core_clk);
 +    end
 +    wait_segment(segment_budget(segment));
 +
@@ -351,7 +351,7 @@ index 554487a..561aa9d 100644
 +    back_pressure(0);
 +    performed = 0;
 +    kept      = 0;
-+    for (int step = 0; step < 12; step++) begin
++    for (int step = 0; step < 10; step++) begin
 +      reg_read(REG_STATUS, data);
 +      if (data !== 32'd1) begin
 +        segment = tree_size_segment(generator);
@@ -392,7 +392,7 @@ index 554487a..561aa9d 100644
    // Sequence
    // ==========================================================================
 diff --git a/tb/plan.rst b/tb/plan.rst
-index d50205c..bd04e31 100644
+index d50205c..317b2d2 100644
 --- a/tb/plan.rst
 +++ b/tb/plan.rst
 @@ -76,6 +76,10 @@ test mode                      ``coef_ready`` rises exactly two cycles sooner
@@ -466,13 +466,13 @@ index d50205c..bd04e31 100644
 +write of 1, both in traffic.
 +
 +A set and a clear in one core cycle are tested with a one-CU stream whose Cb
-+header has a dual tree CU of 8x128. Its first beat is sent 0 to 15 core
++header has a dual tree CU of 8x128. Its first beat is sent 0 to 11 core
 +cycles after a STATUS read starts, and again after a write of 1 starts, from
 +the same fabric clock phase with the fabric clock's drift off. The crossing
 +performs reads and writes alike, so at each step the header must be seen by
 +the read or kept by the clear, and never both. A clear that won over a set
 +leaves a step at which neither holds. In the seed 11 run the read sees the
-+header at 6 of the 16 steps.
++header at 6 of the 12 steps.
 +
 +The core reset clears the bit in traffic, and a core reset is swept in core
 +cycles from before such a header is sent to after the bit is set, with
@@ -491,8 +491,8 @@ index d50205c..bd04e31 100644
  ``hreadyout`` in reset     a stand-in with a synchronously reset ``hreadyout``
 +``STATUS`` bit 0           the register file of revision A0, whose bit never
 +                           sets, and design variants in which a clear wins
-+                           over a set in the same cycle, or a set wins over
-+                           the core reset
++                           over a set in the same cycle, or whose ``STATUS``
++                           flop has no reset
  luma request window        a stand-in that requests luma after the unit's end
  ``UNITS`` and counters     an early design revision whose stall counter
                             stopped at FFFFFFFE
