@@ -1,15 +1,15 @@
 name,figure,value
 ilkley_cip,bench_ctu_cycles,5387
-ilkley_cip,cell_area_um2,37024.6
+ilkley_cip,cell_area_um2,37049.3
 ilkley_cip,core_area_um2,86479.9
 ilkley_cip,die_area_um2,89180.9
 ilkley_cip,excepted_endpoints,39230
 ilkley_cip,exceptions,12
-ilkley_cip,hold_slack_ns,0.008963
+ilkley_cip,hold_slack_ns,0.008731
 ilkley_cip,max_delays_ns,6.125
 ilkley_cip,period_ns,1
-ilkley_cip,power_mw,120.368
-ilkley_cip,setup_slack_ns,0.006816
+ilkley_cip,power_mw,120.605
+ilkley_cip,setup_slack_ns,0.045669
 ilkley_cip,synth_cells,180850
 ilkley_cip,timed_endpoints,193257
-ilkley_cip,wire_length_um,1.82583e+06
+ilkley_cip,wire_length_um,1.90831e+06
