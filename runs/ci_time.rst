@@ -177,3 +177,30 @@ final-layout check's other targets (utilization, outline, SLVT share,
 spares, signal layers) and the clock report's slew limit have no planted
 fault here. The constraints set no slew limit on clock paths, so the report
 prints that limit as none and judges no slew.
+
+3 Run after the merges
+======================
+
+C4 ran ``.ci/run`` on a clean clone of 675414c with an empty ``HOME`` and
+``THREADS=8``, while R16's whole sign-off held most of the memory and the
+other runs of the machine had been moved to a low priority. It took 1098 s
+(18.3 minutes) and failed on the equivalence check alone.
+
+================================  ==========
+Step                              C4 (s)
+================================  ==========
+flow to detailed placement        1 to 263
+placement checks                  263 to 303
+equivalence                       263 to 757, no verdict
+early sign-off                    263 to 1009
+clock gate check                  0 to 1009
+bench, coverage and mutants       0 to 1098
+================================  ==========
+
+The equivalence check again ended without a verdict, as in C3, and said
+that its last method had passed its share of time, memory or disk. The
+machine had under 1 GB of free memory then, and the kernel ended two other
+equivalence runs for want of memory in the same minutes. The same check,
+run again alone in that clone (``make equivalence THREADS=4`` with the same
+placed stage), proved the netlist equal in about 6 minutes. CI on a machine
+of its own has not been timed after these merges.

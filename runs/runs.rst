@@ -28,7 +28,7 @@ R12    see below  GDS             11.9       0           -0.2   430       0    2
 R13    3b590a4    GDS             11.9       0           9.7    430       0    214,779    36,790      routed_closure.rst
 R14    6b00dbd    GDS             6.9        0           10.3   424       0    216,369    37,025      routed_closure.rst
 R15    see below  GDS             -15.0      -0.0        9.6    271       0    213,327    36,637      coefficient_pins.rst
-R16    02b12f4    GDS             42.0       0           9.4    2         0    216,765    37,049      routing_congestion.rst
+R16    02b12f4    GDS             42.0       0           9.4    2         0    216,765    37,049      signoff_r16.rst
 =====  =========  ==============  =========  ==========  =====  ========  ===  =========  ==========  ===========================
 
 Cells are those of synthesis for R01 to R04 and R07, and of the routed
@@ -41,7 +41,8 @@ sign-off and gave the same figures, as did R14 rebuilt from 5bd3d06. R15
 moved the coefficient pins from 0f94feb and was not committed. R12 ran the placement repair of 15eab61
 before the routed timing ECO of 3b590a4 existed. R16 placed at -51.8 ps (TNS -0.9 ns) after the
 placement's setup repair, and its placement trials E1 to E13, each to
-global routing, are in routing_congestion.rst. From R10 on, every gcell
+global routing, are in routing_congestion.rst. Sign-off read R16 at +45.7 ps of setup and +8.7 ps
+of hold. From R10 on, every gcell
 edge over the adjusted capacity still had free tracks, so no edge was over
 its real capacity.
 
