@@ -380,3 +380,7 @@ $(REPORTS)/handoff_check.txt: $(STAMPS)/handoff_check.sha
 
 .PHONY: ci-place
 ci-place: synth place place-checks equivalence
+
+# ==================================================================== B0
+
+include $(FLOW_ROOT)/tools/b0.mk
