@@ -333,6 +333,87 @@ net, so that an SRAM is clocked with the registers around it. The routed
 tree is measured at SS, TT and FF in both modes: mean insertion delay,
 skew, the SRAMs' arrival and the port registers' spread from the mean.
 
+Clock gates
+-----------
+
+The design holds 1,110 clock gates. A gated clock has a rising edge exactly
+at those edges of its input clock that end a cycle in which the gate's
+enable is high. Every enable is the OR of the functional term below, the
+reset term of the gate's domain and ``scan_en``. The core reset term is the
+reset synchronizer's output low. It rises with the assertion of
+``core_rst_n`` and falls at the second ``core_clk`` edge after its release,
+so every core gate also passes the first two edges after the release. With
+``test_mode`` high the term follows ``core_rst_n``. The fabric reset term is ``fabric_rst_n``
+low. A fabric reset opens no core gate, and a core reset does not open the
+fabric gate. A gate whose input clock is itself gated runs only while that
+clock runs.
+
+The table gives each gate's functional term, with ``[*]`` standing for every
+index of a generate loop.
+
+================================================================  =====  ==============  ==============================================
+Instance                                                          Count  Input clock     Functional term
+================================================================  =====  ==============  ==============================================
+``u_coef_rx.u_unit_gate``                                         1      ``core_clk``    receiver busy: a beat in the link register, a
+                                                                                         job or coefficient FIFO head, a header in a
+                                                                                         chroma header stream, a job beat offered to
+                                                                                         the transform, or a stall flag set
+``u_coef_rx.g_loop[*].u_job_fifo.u_queue.g_row[*].u_row.u_gate``  21     receiver        write of that job FIFO row
+``u_coef_rx.g_loop[*].u_coef_fifo.g_row[*].u_row.u_gate``         48     receiver        write of that coefficient FIFO row
+``u_coef_rx.u_cb_stream.u_fifo.g_row[*].u_row.u_gate``            8      receiver        write of that Cb header stream row
+``u_coef_rx.u_cr_stream.u_fifo.g_row[*].u_row.u_gate``            8      receiver        write of that Cr header stream row
+``u_itx.u_clock_gate``                                            1      ``core_clk``    a job beat offered to the transform, or the
+                                                                                         transform busy in the previous cycle
+``u_itx.u_col.g_fill[*].u_clock_gate``                            8      transform       a coefficient beat accepted into that fill
+                                                                                         beat
+``u_itx.u_col.u_compute_gate``                                    1      transform       a column moved into the compute register
+``u_itx.u_stage.g_buffer[*].g_column[*].u_clock_gate``            64     transform       write of that staging word by the row loader
+                                                                                         or the column pass
+``u_itx.u_reorder.g_side[*].g_beat[*].g_half[*].u_clock_gate``    64     transform       write of that half beat
+``u_itx.u_act_inv.g_entry[*].u_clock_gate``                       32     transform       write of that ACT buffer entry (Y, t or R)
+``u_pred.u_gate``                                                 1      ``core_clk``    a chroma header or residual beat at the
+                                                                                         predictor's input, or a plane, descriptor
+                                                                                         queue, availability stage, ``recon`` or the
+                                                                                         scheduler busy
+``u_pred.g_plane[*].u_plane.u_edge.g_row[*].u_gate``              256    predictor       write of that left column row by a sample on a
+                                                                                         TB's right edge
+``u_pred.g_plane[*].u_plane.u_edge.g_diagonal[*].u_gate``         128    predictor       write of that corner by a capture at a
+                                                                                         hand-off or by a sample in the last row of a
+                                                                                         group of four rows
+``u_pred.g_plane[*].u_plane.u_large.g_top[*].u_gate``             64     predictor       write of that above group by ``recon``, by a
+                                                                                         line memory read or snoop, or by substitution
+``u_pred.g_plane[*].u_plane.u_small.g_top[*].u_gate``             8      predictor       the same for the small reference set
+``u_pred.g_plane[*].u_plane.u_large.g_left[*].u_gate``            256    predictor       write of that left position by ``recon``, by a
+                                                                                         copy from the left column, or by substitution
+``u_pred.g_plane[*].u_plane.u_small.g_left[*].u_gate``            32     predictor       the same for the small reference set
+``u_pred.u_core.u_core_gate``                                     1      predictor       a job offered to the prediction core, or the
+                                                                                         core busy
+``u_pred.u_core.u_pipe_gate``                                     1      predictor       the core pipeline holds work and advances
+``u_pred.u_core.u_refs.u_load_gate``                              1      predictor       a job accepted by the core
+``u_pred.u_core.u_refs.g_group_gate[*].u_gate``                   32     predictor       a job accepted, or the extension writing that
+                                                                                         group
+``u_pred.u_core.u_dc.u_control_gate``                             1      predictor       a DC job accepted, or a DC stage running
+``u_pred.u_core.u_dc.g_stage_gate[*].u_gate``                     5      predictor       that DC stage running
+``u_pred.u_seq_luma.u_gate``                                      1      predictor       a CCLM announcement, a unit end or a luma
+                                                                                         return beat waiting, or the luma sequencer
+                                                                                         busy
+``u_pred.u_seq_luma.u_neighbours.g_group[*].u_top_gate``          32     predictor       write of that above luma group by a return
+                                                                                         beat or a line memory word
+``u_pred.u_seq_luma.u_neighbours.g_group[*].u_left_gate``         32     predictor       write of that left luma group by a return beat
+``u_regs.u_file.u_pic_size_gate``                                 1      ``core_clk``    a crossing write to ``PIC_SIZE`` performed
+``u_regs.u_file.u_units_gate``                                    1      ``core_clk``    a 64x64 unit ended (``UNITS`` increments)
+``u_regs.u_fabric.u_rdata_gate``                                  1      ``fabric_clk``  an ``ID`` read accepted, or a core register
+                                                                                         read answered by the crossing
+================================================================  =====  ==============  ==============================================
+
+The three unit gates (``u_coef_rx.u_unit_gate``, ``u_itx.u_clock_gate`` and
+``u_pred.u_gate``) close once their unit is empty and its inputs are idle.
+The transform clock runs one cycle longer than its busy flag, because the
+flag reaches the gate through a register. Every other gate opens only for a
+write, an accepted job or a running stage. With the coefficient link, the
+luma return and the AHB bus quiet and every FIFO and pipeline empty, no gated
+clock has an edge unless a reset term or ``scan_en`` is high.
+
 Timing budgets
 ==============
 
@@ -395,23 +476,26 @@ Unit            Plan        First synthesis  Largest parts
 total           57,000      171,566
 ==============  ==========  ===============  ======================================
 
-The design is three times the planned 50,000 cells. The transform needs
+The design is three times the 50,000 cells first planned. The transform needs
 four outputs per cycle and pass from dot products of up to 32 terms, and the
 prediction core needs four independent reads of up to 257 reference samples,
 because wide angles spread the lanes apart. ``LANES`` stays at 4. At three
 lanes the throughput table is met on paper, but a 4x4 pass takes two cycles
 per column and per row instead of one, which puts the L3 bound at about 20
 cycles against 16. At two lanes the ACT row of the throughput table fails as
-well. The size is an open item of this revision. At the RTL freeze
-(626456a) synthesis gives 181,158 cells: ``coef_rx`` 11,578, ``itx`` 76,542,
-``pred`` 91,651 and ``regs`` 1,365.
+well. The planned size is therefore corrected to 180,000 cells, the count of
+the four-lane design, and sign-off holds the netlist to 1.5 times that. At
+the RTL freeze (626456a) synthesis gives 181,158 cells: ``coef_rx`` 11,578,
+``itx`` 76,542, ``pred`` 91,651 and ``regs`` 1,365.
 
-The core is sized so that the netlist, the scan flops that replace its
-flops, the spare cells, the well taps and the macros fill 53% of it. With
-39,591 um2 of netlist (28,355 um2 of standard cells and 11,236 um2 of SRAM),
-3,145 um2 of scan growth, 450 um2 of spares and 406 um2 of taps, the core is
-82,216 um2. At 1.5:1 with the long side east-west that gives a core of
-351.2 um by 234.1 um and a die of 355.6 um by 238.5 um.
+The outline was sized at the RTL freeze so that the netlist, the scan flops
+that replace its flops, the spare cells, the well taps and the macros fill
+53% of the core, and it is held from then on. With 41,520 um2 of netlist
+(30,284 um2 of standard cells and 11,236 um2 of SRAM), 3,461 um2 of scan
+growth, 475 um2 of spares and 425 um2 of taps, the core is 360.3 um by
+240.0 um (86,480 um2) and the die 364.7 um by 244.6 um (89,181 um2), 1.49:1
+with the long side east-west. A later netlist fills the same outline to a
+different starting utilization, which the floorplan reports.
 
 The floorplan follows the data flow. The four transpose SRAMs stand upright
 in the northwest corner above the transform, and the six line memory SRAMs
@@ -447,3 +531,84 @@ point lies within 20 um of one. Each cluster holds NAND, NOR, inverter,
 AND-OR (the kit has no multiplexer cell), buffer and scan flop cells. Spare
 flops are on ``core_clk`` and on the scan chains. Signals route on M2 to M7,
 so every cell pin is reached through a V1.
+
+Revision B0
+===========
+
+Revision B0 is A0 with two changes made from spare cells on V1 and the
+layers above. Each change can be taken alone. The RTL of A0 stays as it is,
+and each change is kept as a patch to it in ``eco/``, with the reference
+model.
+
+======  ===========================================  ==========================
+Change  Function                                     Patch
+======  ===========================================  ==========================
+1       the arbiter grants first the luma loop when  ``change1_arbiter.patch``
+        a stalled chroma TB waits for it
+2       ``STATUS`` bit 0 flags a dual-tree CU of     ``change2_status.patch``
+        width or height 128
+======  ===========================================  ==========================
+
+Change 1, transform grant
+-------------------------
+
+The change uses state that A0 already registers beside the arbiter in
+``seq_dep``, so that the grant path gains only the last selection.
+
+A loop is stalled in a cycle when its stall flag is set, that is, when its
+head TB was waiting for the transform in the cycle before and was not
+granted. A chroma TB of the ACT unit that is being streamed does not stall
+its loop. A stalled chroma loop's head TB depends on the luma loop when its
+luma wait count is not zero. The count holds the luma grants still due under
+the CCLM rule and the joint Cb-Cr rule of the transform arbitration, and it
+is taken from the head's own registers, because the head of a stalled loop
+is always stored in the loop's job FIFO. The luma loop is favoured in a
+cycle in which the head TB of at least one stalled chroma loop depends on it.
+
+When the luma loop is favoured and its head TB is eligible, the arbiter
+grants the luma loop. Otherwise it grants by A0's round robin. A favoured
+grant is the last grant for the round robin, as any other grant is. Inside an
+ACT unit the arbiter follows the unit, as in A0, and favour has no effect.
+
+Only the luma loop can be favoured, so no order among favoured loops is
+needed. The other waits of the ordering rules favour no loop, for the
+following reasons.
+
+* Merged order. When both chroma loops hold a head TB, the later one in the
+  merged order waits for the earlier one, so at most one chroma loop is
+  eligible. Favouring the chroma loop that another chroma TB waits for could
+  only pass the luma loop. Two chroma loops that alternate with coded TBs and
+  no CCLM or joint TB would then hold the luma loop off for as long as the
+  stream keeps them alternating.
+* ACT. A luma TB that leads an ACT unit waits for the earlier chroma TBs, and
+  while it waits it is not eligible. The chroma loop that it waits for is
+  then the only eligible loop.
+
+The change never grants a loop that is not eligible, and it grants a loop in
+every cycle in which A0 would grant one. The eligibility rules are those of
+A0, so every granted residual still drains, and the arbiter cannot deadlock.
+
+No loop waits without bound. An eligible luma TB is passed by at most two
+chroma grants, as in A0, since favour only moves the luma loop forward. An
+eligible chroma TB competes only with the luma loop, and the luma loop is
+favoured only by the head of the other chroma loop, which cannot be granted
+before the eligible TB and whose luma wait count falls by one at each luma
+grant. That count starts at no more than the luma job FIFO's depth of 8. An
+eligible chroma TB is therefore passed by at most nine luma grants, eight
+favoured and one by the round robin, against one in A0.
+
+Change 2, header size status
+----------------------------
+
+A dual tree starts below the 64x64 split of the CTU, so no dual-tree CU is
+128 samples wide or high. In B0 ``STATUS`` bit 0 is set when the receiver
+takes a TB header whose ``tree`` field is not 0 and whose ``cu_log2w_m2`` or
+``cu_log2h_m2`` is 5 or more. The bit is sticky, cleared by writing 1, and
+specified in the interface document. The block processes such a TB as any
+other.
+
+The header's fields are read from ``LAST_TB``, which the receiver already
+registers, one cycle after it loads. A spare flop on ``core_clk`` beside the
+register file registers the load strobe, since the receiver lies across the
+die from the register file. The status flop, its clearing write and its read
+path through the register crossing are those of A0.
