@@ -78,6 +78,10 @@ proc spare {master cells} {
 # that synthesis gives it. The database escapes the brackets of bus bits.
 proc cell {name} {
   set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
   if {![string match spare_* $name]} {
     set name [string map {[ \\[ ] \\]} $name]
   }
@@ -138,10 +142,182 @@ proc connect {name pin net} {
   dict set ::touched [$net getName] $net
 }
 
+# ------------------------------------------------------------------ signals
+
+# Nets that carry the RTL's signals, found by their function in A0's netlist
+# (flow/eco_nets.py). Each entry lists matching nets with their polarity,
+# the roots among them, or two nets whose OR or AND gives the signal.
+set eco_signals {}
+source $::env(ECO_SIGNALS)
+
+proc find_net {name} {
+  set block [ord::get_db_block]
+  foreach form [list $name [string map {[ \\[ ] \\]} $name]] {
+    set net [$block findNet $form]
+    if {$net ne "NULL"} {
+      return $net
+    }
+  }
+  error "net $name is not in the database"
+}
+
+# Cells on a net, for placing the gates that read or drive it.
+proc net_cells {net} {
+  lmap iterm [$net getITerms] {[$iterm getInst] getName}
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return {}
+}
+
+proc centre_distance {inst cells} {
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set best 1e18
+  foreach name $cells {
+    set box [[cell $name] getBBox]
+    set best [expr {min($best, hypot(([$box xMin] + [$box xMax]) / 2.0 - $x, ([$box yMin] + [$box yMax]) / 2.0 - $y))}]
+  }
+  return $best
+}
+
+# A net that carries the signal at the polarity asked for (true or
+# inverted), the one nearest to the given cells where several do. A missing
+# polarity gets a spare inverter, and a signal made of two nets a spare gate.
+proc signal {name {polarity true} {near {}}} {
+  if {[dict exists $::made "$name $polarity"]} {
+    return [dict get $::made "$name $polarity"]
+  }
+  if {![dict exists $::eco_signals $name]} {
+    error "signal $name was not searched for"
+  }
+  set entry [dict get $::eco_signals $name]
+  set other [expr {$polarity eq "true" ? "inverted" : "true"}]
+
+  set best ""
+  set best_distance 1e18
+  foreach match [dict get $entry nets] {
+    lassign $match net_name net_polarity
+    if {$net_polarity ne $polarity} continue
+    set net [find_net $net_name]
+    set distance 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set distance [centre_distance [$iterm getInst] $near]
+      }
+    }
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+      if {$near eq ""} break
+    }
+  }
+  if {$best ne ""} {
+    set net $best
+  } elseif {[llength [dict get $entry nets]] > 0} {
+    set source [signal $name $other $near]
+    set net [gate INVx1_ASAP7_75t_R [list A $source]]
+  } elseif {[llength [dict get $entry or]] > 0} {
+    lassign [dict get $entry or] first second
+    set a [find_net [lindex $first 0]]
+    set b [find_net [lindex $second 0]]
+    if {[lindex $first 1] ne "true" || [lindex $second 1] ne "true"} {
+      error "signal $name: an OR of inverted nets"
+    }
+    if {$polarity eq "true"} {
+      set net [gate AO22x1_ASAP7_75t_R [list A1 $a A2 $a B1 $b B2 $b]]
+    } else {
+      set net [gate NOR2x1_ASAP7_75t_R [list A $a B $b]]
+    }
+  } elseif {[llength [dict get $entry and]] > 0} {
+    lassign [dict get $entry and] first second
+    set a [find_net [lindex $first 0]]
+    set b [find_net [lindex $second 0]]
+    if {[lindex $first 1] ne "true" || [lindex $second 1] ne "true"} {
+      error "signal $name: an AND of inverted nets"
+    }
+    if {$polarity eq "true"} {
+      set net [gate AO22x1_ASAP7_75t_R [list A1 $a A2 $b]]
+    } else {
+      set net [gate NAND2x1_ASAP7_75t_R [list A $a B $b]]
+    }
+  } else {
+    error "signal $name has no net in the database"
+  }
+  dict set ::made "$name $polarity" $net
+  return $net
+}
+
+# A spare gate of the master on the given input nets, placed nearest to the
+# cells on them; inputs left out stay on the spare's tie net. Returns the
+# gate's new output net.
+proc gate {master pins} {
+  set cells {}
+  foreach {pin net} $pins {
+    lappend cells {*}[net_driver $net]
+  }
+  set name [spare $master [lsort -unique $cells]]
+  foreach {pin net} $pins {
+    connect $name $pin $net
+  }
+  set output [lindex [lmap mterm [[[cell $name] getMaster] getMTerms] {
+    expr {[$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}}] 0]
+  set net [new_net eco_${::change}_[incr ::gate_count]]
+  connect $name $output $net
+  return $net
+}
+
+# Gives a signal a new function at each of its roots: the root's readers
+# move to a new net, which a spare AO22 drives from the root and the term.
+# "or" makes the signal X | term, "and_not" makes it X & ~term.
+proc cut {name operation term term_n} {
+  set roots [dict get [dict get $::eco_signals $name] roots]
+  if {[llength $roots] == 0} {
+    error "signal $name has no root to cut"
+  }
+  foreach root $roots {
+    lassign $root net_name polarity
+    set old [find_net $net_name]
+    set readers {}
+    foreach iterm [$old getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend readers [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+      }
+    }
+    set new [new_net eco_${::change}_[incr ::gate_count]]
+    foreach {inst pin} $readers {
+      connect $inst $pin $new
+    }
+    dict set ::touched [$old getName] $old
+
+    # the root of an inverted signal takes the complement of the operation
+    if {($operation eq "or") == ($polarity eq "true")} {
+      set pins [list A1 $old A2 $old B1 $term B2 $term]
+    } else {
+      set pins [list A1 $old A2 $term_n]
+    }
+    set cells [concat [net_cells $old] [net_cells $new]]
+    set name_of_gate [spare AO22x1_ASAP7_75t_R [lsort -unique $cells]]
+    foreach {pin net} $pins {
+      connect $name_of_gate $pin $net
+    }
+    connect $name_of_gate Y $new
+    utl::report "ECO $::change: $name at $net_name ($polarity) through $name_of_gate, [expr {[llength $readers] / 2}] readers moved"
+  }
+}
+
 # ------------------------------------------------------------------ the change
 
 set taken   {}
 set touched {}
+set made    {}
+set gate_count 0
 set before  {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]

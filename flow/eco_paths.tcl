@@ -12,7 +12,12 @@ foreach lib [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
 }
 read_db $::env(ECO_PATHS_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(ECO_PATHS_SPEF)
+# the layout's own extraction where no SPEF was written
+if {[file exists $::env(ECO_PATHS_SPEF)]} {
+  read_spef $::env(ECO_PATHS_SPEF)
+} else {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+}
 
 set ::clock_tree_built 1
 set ::env(SDC_MODE) func
