@@ -71,6 +71,33 @@ $(B0_SYNTH)/ilkley_cip.v: $(B0)/design.json tools/synth.tcl $(SDC)
 	@grep -E 'FLOW-040|PROOF-001' $(B0_SYNTH)/synth.log
 	@cat $(B0_SYNTH)/cells_by_unit.txt
 
+# ==================================================================== signals
+
+# The change scripts find the nets of named RTL signals by their function in
+# A0's routed netlist. The reference is A0's RTL read by Yosys, with the
+# transform and the predictor left as black boxes.
+B0_REFERENCE_UNITS = u_coef_rx,u_regs,u_itx,u_pred
+B0_SIGNAL_LIBS = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,R L SL, \
+                   $(wildcard $(NLDM)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_2*.lib.gz))) \
+                 $(foreach vt,R L SL,$(NLDM)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+
+$(B0)/a0_reference.json: $(STAMPS)/synth.sha flow/eco_cells.v
+	@mkdir -p $(B0)
+	cd $(FLOW_ROOT) && yosys -q -l $(B0)/a0_reference.log -p "read_verilog flow/eco_cells.v; \
+	  read_slang --ignore-assertions --best-effort-hierarchy $(RTL_FILES) --top ilkley_cip; \
+	  hierarchy -top ilkley_cip; blackbox itx\$$ilkley_cip.u_itx pred\$$ilkley_cip.u_pred; \
+	  hierarchy -top ilkley_cip; proc; flatten; opt_clean; memory; techmap; opt_clean; \
+	  write_json $@.new"
+	mv $@.new $@
+
+$(B0)/eco_signals.tcl: $(B0)/a0_reference.json $(VIEWS)/6_final.v flow/eco_nets.py flow/eco_signals.txt
+	cd $(FLOW_ROOT) && python3 flow/eco_nets.py $(VIEWS)/6_final.v $(B0)/a0_reference.json flow/eco_signals.txt \
+	  $(B0_REFERENCE_UNITS) "$(B0_CHANGES)" $(B0_SIGNAL_LIBS) > $@.new 2> $(B0)/eco_signals.log \
+	  || { cat $(B0)/eco_signals.log; exit 1; }
+	@cat $(B0)/eco_signals.log
+	@! grep -q 'NOT FOUND\|not in the reference' $(B0)/eco_signals.log
+	mv $@.new $@
+
 # ==================================================================== ECO stages
 
 # One stage a change, in the order of B0_CHANGES, each on the result of the
@@ -82,12 +109,12 @@ B0_RUN   = $(B0_ORFS) run ECO_NETLIST=$(B0_SYNTH)/ilkley_cip.v
 
 # $(call b0_eco,CHANGE,UPSTREAM)
 define b0_eco
-$(STAMPS)/b0_eco_$(1).sha: $(filter-out $(A0_FINAL),$(2)) $(B0_SYNTH)/ilkley_cip.v FORCE
-	$$(call content,$$@,$(2) flow/eco.tcl flow/eco_$(1).tcl flow/config.mk flow/constraints/ilkley_cip.sdc,$(B0_CHANGES))
+$(STAMPS)/b0_eco_$(1).sha: $(filter-out $(A0_FINAL),$(2)) $(B0_SYNTH)/ilkley_cip.v $(B0)/eco_signals.tcl FORCE
+	$$(call content,$$@,$(2) $(B0)/eco_signals.tcl flow/eco.tcl flow/eco_$(1).tcl flow/config.mk flow/constraints/ilkley_cip.sdc,$(B0_CHANGES))
 $(B0_RESULTS)/eco_$(1).odb: $(STAMPS)/b0_eco_$(1).sha
 	@mkdir -p $(B0_RESULTS)
 	rm -f $$@
-	$(B0_RUN) ECO_DB=$(2) ECO_RESULT=$$@ ECO_CHANGE=$(1) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl \
+	$(B0_RUN) ECO_DB=$(2) ECO_RESULT=$$@ ECO_CHANGE=$(1) ECO_SIGNALS=$(B0)/eco_signals.tcl RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=eco_$(1) > /dev/null
 	@test -f $$@
 	@grep -E '^ECO ' $(B0_LAYOUT)/logs/asap7/ilkley_cip/base/eco_$(1).log
