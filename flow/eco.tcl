@@ -256,8 +256,8 @@ proc signal {name {polarity true} {near {}}} {
 
 # A spare gate of the master on the given input nets, placed nearest to the
 # cells on them; inputs left out stay on the spare's tie net. Returns the
-# gate's new output net.
-proc gate {master pins} {
+# gate's output net, a new one unless given.
+proc gate {master pins {output_net ""}} {
   set cells {}
   foreach {pin net} $pins {
     lappend cells {*}[net_driver $net]
@@ -268,15 +268,38 @@ proc gate {master pins} {
   }
   set output [lindex [lmap mterm [[[cell $name] getMaster] getMTerms] {
     expr {[$mterm getIoType] eq "OUTPUT" ? [$mterm getName] : [continue]}}] 0]
-  set net [new_net eco_${::change}_[incr ::gate_count]]
-  connect $name $output $net
-  return $net
+  if {$output_net eq ""} {
+    set output_net [new_net eco_${::change}_[incr ::gate_count]]
+  }
+  connect $name $output $output_net
+  return $output_net
+}
+
+# True when a gate within three levels ahead of the net's driver reads one
+# of the given nets.
+proc reads_any {net nets {depth 3}} {
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    foreach input [[$iterm getInst] getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+      if {[[$input getNet] getName] in $nets || [reads_any [$input getNet] $nets [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 # Gives a signal a new function at each of its roots: the root's readers
-# move to a new net, which a spare AO22 drives from the root and the term.
-# "or" makes the signal X | term, "and_not" makes it X & ~term.
-proc cut {name operation term term_n} {
+# move to a new net, which one spare AO22 drives from the root and the term
+# late & early. "or" makes the signal X | (late & early), "and_not" makes it
+# X & ~(late & early). The late input goes straight into the AO22, so the
+# signal's path gains one gate. A root that already reads a changed signal
+# is left as it is.
+proc cut {name operation late late_n early early_n} {
   set roots [dict get [dict get $::eco_signals $name] roots]
   if {[llength $roots] == 0} {
     error "signal $name has no root to cut"
@@ -284,6 +307,10 @@ proc cut {name operation term term_n} {
   foreach root $roots {
     lassign $root net_name polarity
     set old [find_net $net_name]
+    if {[reads_any $old $::cut_outputs]} {
+      utl::report "ECO $::change: $name at $net_name follows a changed signal already"
+      continue
+    }
     set readers {}
     foreach iterm [$old getITerms] {
       if {[$iterm isInputSignal]} {
@@ -295,12 +322,13 @@ proc cut {name operation term term_n} {
       connect $inst $pin $new
     }
     dict set ::touched [$old getName] $old
+    lappend ::cut_outputs [$new getName]
 
     # the root of an inverted signal takes the complement of the operation
     if {($operation eq "or") == ($polarity eq "true")} {
-      set pins [list A1 $old A2 $old B1 $term B2 $term]
+      set pins [list A1 $late A2 $early B1 $old B2 $old]
     } else {
-      set pins [list A1 $old A2 $term_n]
+      set pins [list A1 $old A2 $late_n B1 $old B2 $early_n]
     }
     set cells [concat [net_cells $old] [net_cells $new]]
     set name_of_gate [spare AO22x1_ASAP7_75t_R [lsort -unique $cells]]
@@ -317,7 +345,8 @@ proc cut {name operation term term_n} {
 set taken   {}
 set touched {}
 set made    {}
-set gate_count 0
+set gate_count  0
+set cut_outputs {}
 set before  {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
