@@ -8,6 +8,7 @@
 #
 #   make b0-source       patched copy in build/b0/src, build/b0/design.json
 #   make b0-synth        gatesyn netlist of the patched RTL
+#   make b0-signals      nets of the changes' RTL signals in A0's netlist
 #   make b0-final        ECO stages, final report, DEF, GDS in build/b0/views
 #   make b0-paths        slack and spares of the changed paths, A0 and B0
 #   make b0-equivalence  eqcheck of B0's routed netlist against the patched RTL
@@ -89,6 +90,9 @@ $(B0)/a0_reference.json: $(STAMPS)/synth.sha flow/eco_cells.v
 	  hierarchy -top ilkley_cip; proc; flatten; opt_clean; memory; techmap; opt_clean; \
 	  write_json $@.new"
 	mv $@.new $@
+
+.PHONY: b0-signals
+b0-signals: $(B0)/eco_signals.tcl
 
 $(B0)/eco_signals.tcl: $(B0)/a0_reference.json $(VIEWS)/6_final.v flow/eco_nets.py flow/eco_signals.txt
 	cd $(FLOW_ROOT) && python3 flow/eco_nets.py $(VIEWS)/6_final.v $(B0)/a0_reference.json flow/eco_signals.txt \
