@@ -1,0 +1,94 @@
+=====================================
+B1 to B5 metal-only respin B0 on A0
+=====================================
+
+B0 was built from A0's routed database of R16 (``6_final.odb``), whose
+setup at SS reads +32.8 ps and hold at SS +23.8 ps in the ECO session's own
+timing from extracted parasitics (R16's flow figures are +42.0 ps and, at
+FF, +9.4 ps). Each change is a laypnr session of its own
+(``flow/eco.tcl`` with ``flow/eco_change1.tcl`` and
+``flow/eco_change2.tcl``) that connects free spare cells on V1 and above and
+routes the nets that it touched. No cell was added, moved or resized, and
+the detailed router ended every run with no violation. The runs differ only
+in the change scripts, all with ``THREADS=3``.
+
+1 Cells and nets
+================
+
+The table gives the spares that each change took in the final run (B5) and
+the nets that its session routed again.
+
+=======  ======================================  ====  ==============  ======
+Change   Spares                                  Flop  Farthest (um)   Nets
+=======  ======================================  ====  ==============  ======
+1        5 AO22, 3 INV, 2 NOR2, 1 NAND2          none  23.2            24
+2        2 AO22, 7 NAND2, 1 NOR2                 1     23.4            25
+=======  ======================================  ====  ==============  ======
+
+Change 1 changes the grant at three roots: ``grant[0]``, and the header
+select of the Cb and Cr loops. The luma header select follows the changed
+grant in A0's netlist, so it was left as it is. Change 2's flop is
+``spare_60_13``, 10.9 um from ``STATUS``, on clock leaf
+``clknet_leaf_100`` and scan chain 3. The nets of both changes were found
+by their function in A0's netlist (``make b0-signals``): the two halves of
+each chroma loop's ``luma_clear``, the luma request, ``group``, the grant
+and header select roots, the core reset, the receiver's header load and
+``LAST_TB``'s CU fields.
+
+2 Timing of the grant path
+==========================
+
+The first script (B1) ANDed the luma request with the favour term in three
+gates ahead of the changed signals, and the grant path then missed by 67 ps:
+
+::
+
+  u_coef_rx/_15116_/Y (AO331x1_ASAP7_75t_SL)    668.0   the luma request
+  spare_40_16/Y (NOR2x1_ASAP7_75t_R)            695.0
+  spare_40_15/Y (NAND2x1_ASAP7_75t_R)           728.2
+  spare_40_18/Y (INVx1_ASAP7_75t_R)             789.1
+  spare_40_1/Y (AO22x1_ASAP7_75t_R)             864.1   grant[0]
+  u_coef_rx/_15572_/Y (AO22x1_ASAP7_75t_SL)     892.8   header select
+  spare_40_8/Y (AO22x1_ASAP7_75t_R)             952.9   header select again
+  ...
+  u_coef_rx/u_itx_arb.job_data[32]$_DFFE_PP_/D  1325.6  -67.1 ps
+
+Each changed signal now takes the request and the favour term in one AO22
+(``X | request & favour`` or ``X & ~(request & favour)``), so the request
+passes one added gate, and a root that already reads a changed signal is
+not changed twice (B2, +8.8 ps). The cut AO22s take the spares beside the
+arbiter before the favour term's gates (B5). B3 built the favour term from
+NAND gates on A0's weakest stall inverter and missed by 3.7 ps. B4 ran a
+script fault that drove a register's output and was discarded.
+
+The table gives setup at SS in the functional mode, from the ECO session's
+extraction, for the whole design (ECO session) and for the changed paths
+(``flow/eco_paths.tcl`` on each ``6_final.odb`` with its SPEF).
+
+=======================================  =========  =========
+Figure (ps)                              A0 (R16)   B0 (B5)
+=======================================  =========  =========
+setup WNS, func, SS                      +32.8      +9.0
+hold WNS, func, SS                       +23.8      +23.8
+any path to the grant registers          +186.9     +70.9
+any path to the job register             +132.9     +9.0
+last grant to any path                   +283.5     +198.2
+stall flags to any path                  +368.6     +126.2
+any path to ``STATUS``                   +466.5     +401.3
+``STATUS`` to any path                   +601.0     +600.9
+``LAST_TB`` to any path                  +612.0     +486.8
+=======================================  =========  =========
+
+The worst B5 path runs from the link's beat loop through ``luma_clear``,
+the favour term and the Cr header select's AO22, which drives nine loads,
+to ``job_data[32]``.
+
+3 Equivalence
+=============
+
+TBD
+
+4 Frozen layout and sign-off
+============================
+
+TBD
