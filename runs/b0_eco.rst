@@ -86,9 +86,43 @@ to ``job_data[32]``.
 3 Equivalence
 =============
 
-TBD
+Sign-off's equivalence check (``signoff run signoff/ilkley_cip_b0.toml
+--only equiv``, run ``build/signoff/b0-equiv``) passed ports, outputs (275
+of 275), clocks, resets and macro inputs, and failed registers: 367 of
+47,663 next states differ from the patched synthesis. Every one of them is
+in the receiver behind the grant (the luma and Cr job FIFOs, the wait
+queues, ``job_data``, ``remaining``). The STATUS bit and the new load flop
+were proved.
+
+The difference lies in states that the arbiter never reaches. The round
+robin is a ``unique case`` on ``last_grant``, so synthesis may give any
+grant where more than one of its bits is set, and A0's synthesis and the
+patched synthesis chose differently there. A random simulation of both
+netlists from equal register values (a scratch script, not kept) found the
+same registers apart with ``last_grant`` free, and none of them apart with
+``last_grant`` one-hot, as its reset value and every load keep it. The
+check compares next states from any matching state, so a change to a
+netlist whose don't-care choices differ from a new synthesis cannot pass it.
+eqcheck from the reset (``reset_cycles: 8``, ``golden_x: dont_care``) was
+stopped after 37 minutes without an answer to free memory for the other
+checks, so no proof of Change 1 exists yet.
 
 4 Frozen layout and sign-off
 ============================
 
-TBD
+The frozen check (run ``build/signoff/b0-r3``) passed placement, base
+layers, pins, pin order and outline, and failed ``layer/M1`` with 48
+changes, each a new ``VIA12`` at a pin of a rewired net (first:
+``eco_change1_1`` at 109.647, 13.995). Signal wires stay on M2 and above, but
+sign-off counts a V1 via, whose lower enclosure is M1, among M1's shapes, so
+the configuration's ``layers = ["M1"]`` refuses every V1 connection that the
+respin is allowed. It needs a decision: an ``except`` for the rewired nets'
+V1 vias, or M1 left out of ``layers``.
+
+Sign-off setup at SS in the functional mode is +23.8 ps and hold +25.1 ps
+(A0 R16: +42.0 ps).
+
+Not run: the whole B0 sign-off (not asked for), and drc, lvs, antenna and
+ir, which the respin's rewiring could touch. The bench patches of both
+changes were not in the checkout, so ``build/b0/src`` holds the RTL and
+model patches only and the B0 bench was not run.
