@@ -119,8 +119,10 @@ the configuration's ``layers = ["M1"]`` refuses every V1 connection that the
 respin is allowed. It needs a decision: an ``except`` for the rewired nets'
 V1 vias, or M1 left out of ``layers``.
 
-Sign-off setup at SS in the functional mode is +23.8 ps and hold +25.1 ps
-(A0 R16: +42.0 ps).
+Sign-off's timing sessions of that run read, in the functional mode, setup
++23.8 ps at SS and hold +8.7 ps at FF (R16: +42.0 and +9.4 ps), and in
+the shift mode setup +280.9 ps at SS. The run's slack and electrical
+verdicts were not in when this record was written.
 
 Not run: the whole B0 sign-off (not asked for), and drc, lvs, antenna and
 ir, which the respin's rewiring could touch. The bench patches of both
