@@ -121,8 +121,8 @@ V1 vias, or M1 left out of ``layers``.
 
 Sign-off's timing sessions of that run read, in the functional mode, setup
 +23.8 ps at SS and hold +8.7 ps at FF (R16: +42.0 and +9.4 ps), and in
-the shift mode setup +280.9 ps at SS. The run's slack and electrical
-verdicts were not in when this record was written.
+the shift mode setup +280.9 ps at SS. slack passed 45 of 45 items and
+electrical 13 of 13.
 
 Not run: the whole B0 sign-off (not asked for), and drc, lvs, antenna and
 ir, which the respin's rewiring could touch. The bench patches of both
