@@ -425,3 +425,7 @@ $(foreach revision,$(HANDOFF_REVISIONS), \
 
 .PHONY: ci-place
 ci-place: synth placed place-checks equivalence
+
+# ==================================================================== B0
+
+include $(FLOW_ROOT)/tools/b0.mk
