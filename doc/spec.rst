@@ -551,6 +551,25 @@ TB header's size disagrees with its CU's tree       all carried through the cros
                                                     the receiver (``LAST_TB``)
 ==================================================  ==========================================
 
+The routed A0 layout (R16) leaves room for both changes. Setup slack at SS
+from extracted parasitics is +132.9 ps on the tightest path into the
+arbiter's registers (through the header select into the job register),
++186.9 ps into its grant registers and +466.5 ps into the ``STATUS``
+registers of the core domain. The table lists the spare cells within 20 um
+of the cells that each change touches, and the spares that B0 took
+(``flow/eco_paths.tcl``, and the record of the B0 runs).
+
+======  ===========================================  ==============================
+Change  Spares within 20 um                          Taken in B0
+======  ===========================================  ==============================
+1       11 NAND2, 11 NOR2, 9 INV, 8 AO22, 8 BUF,     5 AO22, 3 INV, 2 NOR2, 1 NAND2
+        8 scan flops
+2       23 NAND2, 23 NOR2, 23 INV, 18 AO22, 18 BUF,  7 NAND2, 2 AO22, 1 NOR2, one
+        18 scan flops on ``core_clk`` leaves         scan flop
+======  ===========================================  ==============================
+
+No margin was added to A0 for either change.
+
 Spare cells, about 2% of the instances, stand in clusters so that every core
 point lies within 20 um of one. Each cluster holds NAND, NOR, inverter,
 AND-OR (the kit has no multiplexer cell), buffer and scan flop cells. Spare
