@@ -215,6 +215,9 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 $(VIEWS)/6_final.def: $(RESULTS)/6_final.odb
 	@mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(VIEWS)/
+# the final netlist is copied with the DEF
+$(VIEWS)/6_final.v: $(VIEWS)/6_final.def
+	@test -f $@
 $(VIEWS)/6_final.gds: $(RESULTS)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
