@@ -51,3 +51,6 @@ own check fails on a bad input, are recorded in ci_time.rst.
 
 The hand-off views are not runs of the flow. The record of their timing
 models on the A0 layout is ``handoff_models.rst``.
+
+The B0 builds B1 to B5 on R16's routed database are not runs of the flow
+either. Their record is ``b0_eco.rst``.
