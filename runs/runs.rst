@@ -54,3 +54,7 @@ models on the A0 layout is ``handoff_models.rst``.
 
 The B0 builds B1 to B5 on R16's routed database are not runs of the flow
 either. Their record is ``b0_eco.rst``.
+
+P1, the first attempt at the L2 bound with the prediction core busy, was
+built to placement from a side branch and not taken. Its record is
+``interleaved_prediction.rst``.
