@@ -204,3 +204,9 @@ equivalence runs for want of memory in the same minutes. The same check,
 run again alone in that clone (``make equivalence THREADS=4`` with the same
 placed stage), proved the netlist equal in about 6 minutes. CI on a machine
 of its own has not been timed after these merges.
+
+C5 ran the same way on a clean clone of 55dd35c, with the machine otherwise
+idle and ``THREADS`` left to ``nproc`` (15). It passed in 677 s (11.3
+minutes): the flow reached detailed placement at 166 s, the equivalence
+check proved the placed netlist at 282 s, and the early sign-off, the clock
+gate check and the bench with its mutants and coverage ended at 677 s.
