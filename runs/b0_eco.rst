@@ -128,3 +128,9 @@ Not run: the whole B0 sign-off (not asked for), and drc, lvs, antenna and
 ir, which the respin's rewiring could touch. The bench patches of both
 changes were not in the checkout, so ``build/b0/src`` holds the RTL and
 model patches only and the B0 bench was not run.
+
+The final-layout check stands in for the frozen M1 item. Run on B5's DEF
+(``make final-checks AS_BUILT=1 FINAL_DEF=build/b0/views/6_final.def``, at
+6b9513e) it passed every item, with ``signal-layers pass 0 M1 wires among
+4773123 signal wires and vias, in 0 nets``, the same outline, SLVT share,
+pin edges and chains as A0.
