@@ -58,3 +58,9 @@ either. Their record is ``b0_eco.rst``.
 P1, the first attempt at the L2 bound with the prediction core busy, was
 built to placement from a side branch and not taken. Its record is
 ``interleaved_prediction.rst``.
+
+P3, an attempt at the same bound with one job context and preemption,
+stopped before its RTL, because a suspended TB's references are kept
+nowhere once the core has taken it, and keeping them needs a second store
+of the 2,570 captured reference bits. Its record is
+``preemptive_prediction.rst``.
