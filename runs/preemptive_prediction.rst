@@ -11,8 +11,10 @@ could resume that TB by capturing its references again from where they
 still are. The study stopped before any RTL was written, because the
 suspended TB's references are not kept anywhere once it has been handed to
 the core. Keeping them takes a second reference store as large as the
-core's own, which is the area that P1 could not afford. This record gives
-the evidence and the cost of the smallest store that would work.
+core's own, which is what P1 already has in its second context, and a CCLM
+TB would still wait for the luma of the other plane's CCLM TB as in P1
+(section 3). This record gives the evidence and the cost of the smallest
+store that would work.
 
 Every figure below comes from the committed design of 11dcecf with the
 testbench's check of the 15-cycle port bound behind every dependent TB
@@ -128,6 +130,13 @@ large set or a copy of the core banks taken at the suspension and loaded
 back at the resumption. The copy is the smaller, since it needs neither the
 coherence inputs of a set nor its own extension of a negative angle.
 
+Preemption does not help CCLM TBs either. The luma partition answers the
+co-located requests in order, and a CCLM TB takes its luma one beat a cycle
+as it is predicted. A Cr CCLM TB behind a Cb CCLM TB of the same unit
+therefore cannot preempt it, since its own luma comes only after the Cb
+TB's stream, and it waits out the Cb TB as it did in P1. This follows from
+the request order and was not simulated.
+
 4. Cost of the smallest store
 =============================
 
@@ -151,9 +160,11 @@ the copy adds about 1,220 um2 at the floorplan. R16 starts at 52.4% of the
 53.8%. The suspended TB's beat counters, angle and projection accumulators,
 job constants, DC value and CCLM model (about 400 more bits), and the
 preemption control in the scheduler and reconstruction, would come on top,
-so an estimate of 54% is closer. The growth is about a quarter of P1's
-(3,971 um2 of synthesized area), but it is again a full second set of the
-2,570 captured reference bits, which the structure was chosen to avoid.
+so an estimate of 54% is closer. The held outline may take that, since a
+later netlist's starting utilization is reported and not judged. The growth
+is about a quarter of P1's (3,971 um2 of synthesized area), but it is again
+a full second set of the 2,570 captured reference bits, which the structure
+was chosen to avoid, and it leaves the CCLM wait of section 3 in place.
 
 5. Bench figures on the design as it stands
 ===========================================
