@@ -29,6 +29,7 @@ R13    3b590a4    GDS             11.9       0           9.7    430       0    2
 R14    6b00dbd    GDS             6.9        0           10.3   424       0    216,369    37,025      routed_closure.rst
 R15    see below  GDS             -15.0      -0.0        9.6    271       0    213,327    36,637      coefficient_pins.rst
 R16    02b12f4    GDS             42.0       0           9.4    2         0    216,765    37,049      signoff_r16.rst
+R17    11dcecf    GDS             42.0       0           9.4    2         0    216,765    37,049      signoff_r17.rst
 =====  =========  ==============  =========  ==========  =====  ========  ===  =========  ==========  ===========================
 
 Cells are those of synthesis for R01 to R04 and R07, and of the routed
@@ -42,7 +43,8 @@ moved the coefficient pins from 0f94feb and was not committed. R12 ran the place
 before the routed timing ECO of 3b590a4 existed. R16 placed at -51.8 ps (TNS -0.9 ns) after the
 placement's setup repair, and its placement trials E1 to E13, each to
 global routing, are in routing_congestion.rst. Sign-off read R16 at +45.7 ps of setup and +8.7 ps
-of hold. From R10 on, every gcell
+of hold. R17 rebuilt R16's layout unchanged from a clean clone of 11dcecf,
+and its whole sign-off passed. From R10 on, every gcell
 edge over the adjusted capacity still had free tracks, so no edge was over
 its real capacity.
 
