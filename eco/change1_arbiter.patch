@@ -1,5 +1,5 @@
 diff --git a/model/ilkley_model_pkg.sv b/model/ilkley_model_pkg.sv
-index 77fa30c..56da6af 100644
+index 77fa30c..c42f5f5 100644
 --- a/model/ilkley_model_pkg.sv
 +++ b/model/ilkley_model_pkg.sv
 @@ -600,6 +600,33 @@ package ilkley_model_pkg;
@@ -23,7 +23,7 @@ index 77fa30c..56da6af 100644
 +    if (favoured && request[0]) begin
 +      return 3'b001;
 +    end
-+    first = last_grant[0] ? 1 : (last_grant[1] ? 2 : 0);
++    first = last_grant[1] ? 2 : (last_grant[0] ? 1 : 0);
 +    for (int i = 0; i < 3; i++) begin
 +      loop = (first + i) % 3;
 +      if (request[loop]) begin
@@ -104,7 +104,7 @@ index a74be62..169e8ec 100644
      .coef_valid (coef_head_valid),
      .coef_data  (coef_head),
 diff --git a/rtl/itx_arb/itx_arb.sv b/rtl/itx_arb/itx_arb.sv
-index 236ea79..3c258dd 100644
+index 236ea79..07a7fce 100644
 --- a/rtl/itx_arb/itx_arb.sv
 +++ b/rtl/itx_arb/itx_arb.sv
 @@ -12,6 +12,7 @@ module itx_arb
@@ -115,7 +115,7 @@ index 236ea79..3c258dd 100644
    output logic [2:0]            head_pop,
    input  logic [2:0]            coef_valid,
    input  logic [2:0][63:0]      coef_data,
-@@ -33,18 +34,23 @@ module itx_arb
+@@ -33,18 +34,26 @@ module itx_arb
    // Priority starts at the loop after the one granted last. An ACT unit
    // counts as one luma grant.
    logic [2:0] request;
@@ -124,13 +124,17 @@ index 236ea79..3c258dd 100644
  
    assign request = head_valid & eligible;
  
++  // Bit 1 of last_grant is tested first, since A0's gates, which B0 keeps,
++  // give its order where bits 0 and 1 are both set. Reset and every load
++  // leave one bit set, so the order is never seen.
    always_comb begin
-     unique case (1'b1)
+-    unique case (1'b1)
 -      last_grant[0]: grant = request[1] ? 3'b010 : request[2] ? 3'b100 : request[0] ? 3'b001 : 3'b000;
 -      last_grant[1]: grant = request[2] ? 3'b100 : request[0] ? 3'b001 : request[1] ? 3'b010 : 3'b000;
 -      default:       grant = request[0] ? 3'b001 : request[1] ? 3'b010 : request[2] ? 3'b100 : 3'b000;
-+      last_grant[0]: round_robin = request[1] ? 3'b010 : request[2] ? 3'b100 : request[0] ? 3'b001 : 3'b000;
++    case (1'b1)
 +      last_grant[1]: round_robin = request[2] ? 3'b100 : request[0] ? 3'b001 : request[1] ? 3'b010 : 3'b000;
++      last_grant[0]: round_robin = request[1] ? 3'b010 : request[2] ? 3'b100 : request[0] ? 3'b001 : 3'b000;
 +      default:       round_robin = request[0] ? 3'b001 : request[1] ? 3'b010 : request[2] ? 3'b100 : 3'b000;
      endcase
    end
