@@ -155,7 +155,7 @@ $(B0_VIEWS)/6_final.gds: $(B0_RESULTS)/6_final.gds
 	cp $< $@
 
 # A0's routed layout, the start of the frozen comparison
-$(B0)/a0_final.def:
+$(B0)/a0_final.def: $(VIEWS)/6_final.def
 	@mkdir -p $(B0)
 	cp $(VIEWS)/6_final.def $@
 

@@ -12,6 +12,7 @@
 #   make clock-report    clock tree by mode and corner, routed database (laypnr)
 #   make final-checks    layout targets of the routed DEF (laypnr)
 #   make floorplan-check floorplan targets of the floorplan database (laypnr)
+#   make b0-xcheck ... b0-final-checks  the same checks on B0 (see below)
 #   make fault-turned-macro  an SRAM of the floorplan database turned, in place
 
 CHECKS = $(FLOW_ROOT)/tools
@@ -63,6 +64,41 @@ final-checks: $(call built,$(FINAL_DEF))
 floorplan-check: $(call built,$(RESULTS)/2_floorplan.odb)
 	$(RUN) CHECK_STAGE=floorplan CHECK_DB=$(RESULTS)/2_floorplan.odb \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
+
+# ------------------------------------------------------------------ B0
+
+# The checks that apply to the respin, each with its results under build/b0.
+# The four-state run takes the patched RTL and the gate check the patched
+# copy of design and bench, from its own script in that copy. The others
+# read B0's routed views. The placed-netlist scan run and the floorplan
+# checks stay with A0, since B0 keeps A0's placement (sign-off's frozen
+# placement item).
+B0_OWN_CHECKS = b0-xcheck b0-gate-check b0-scan-check-final b0-clock-report b0-final-checks
+B0_REPORTS    = $(B0)/reports
+
+.PHONY: $(B0_OWN_CHECKS)
+
+b0-xcheck: $(call built,$(B0)/design.json)
+	$(CHECKS)/xcheck.sh --rtl $(B0_SRC) --dir $(B0)/xcheck
+
+b0-gate-check: $(call built,$(B0)/design.json)
+	$(B0_SRC)/tests/gates/run.sh $(B0)/gates
+
+b0-scan-check-final: $(call built,$(B0_VIEWS)/6_final.def)
+	$(CHECKS)/scan.sh $(B0_VIEWS)/6_final.v --dir $(B0)/scan-final
+
+b0-clock-report: $(call built,$(B0_VIEWS)/6_final.def)
+	@mkdir -p $(B0_REPORTS)
+	$(B0_ORFS) run CLOCK_DEF=$(B0_VIEWS)/6_final.def CLOCK_SPEF=$(B0_VIEWS)/6_final.spef \
+	  CLOCK_REPORT=$(B0_REPORTS)/clock_report.txt CLOCK_WORK_DIR=$(B0_REPORTS)/clock_report \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report
+	@grep -q '^CLOCK REPORT PASS' $(B0_REPORTS)/clock_report.txt
+
+b0-final-checks: $(call built,$(B0_VIEWS)/6_final.def)
+	@mkdir -p $(B0_REPORTS)
+	$(B0_ORFS) run FINAL_DEF=$(B0_VIEWS)/6_final.def FINAL_WORK_DIR=$(B0_REPORTS)/check_final \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/check_final.tcl RUN_LOG_NAME_STEM=check_final > $(B0_REPORTS)/check_final.txt; \
+	  status=$$?; grep -E '^[a-z-]+ +(pass|FAIL) |^check_final|ERROR' $(B0_REPORTS)/check_final.txt; exit $$status
 
 # ------------------------------------------------------------------ planted faults
 
