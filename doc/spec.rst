@@ -564,7 +564,7 @@ Change  Spares within 20 um                          Taken in B0
 ======  ===========================================  ==============================
 1       11 NAND2, 11 NOR2, 9 INV, 8 AO22, 8 BUF,     5 AO22, 3 INV, 2 NOR2, 1 NAND2
         8 scan flops
-2       23 NAND2, 23 NOR2, 23 INV, 18 AO22, 18 BUF,  7 NAND2, 2 AO22, 1 NOR2, one
+2       23 NAND2, 23 NOR2, 23 INV, 18 AO22, 18 BUF,  4 NAND2, 3 AO22, 1 NOR2, one
         18 scan flops on ``core_clk`` leaves         scan flop
 ======  ===========================================  ==============================
 
@@ -656,3 +656,10 @@ registers, one cycle after it loads. A spare flop on ``core_clk`` beside the
 register file registers the load strobe, since the receiver lies across the
 die from the register file. The status flop, its clearing write and its read
 path through the register crossing are those of A0.
+
+The change takes eight spare gates and the spare flop. One AO22 gates the
+load strobe with the reset into the flop. Two NAND2 gates form the OR of the
+two low bits of each size code, and one AO22 combines each code's top bit
+with that OR, so that it gives both size tests at once. One NAND2 forms the
+OR of the tree bits, a NAND2 and a NOR2 join the terms with the registered
+strobe, and a last AO22 merges the set term into the bit's next state.

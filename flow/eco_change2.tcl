@@ -22,11 +22,11 @@ proc header {bit {polarity true}} {
   signal u_coef_rx.u_decode.last_header\[$bit\] $polarity [list $::status]
 }
 
+# One AO22 takes both size tests, (b34 & (b33 | b32)) | (b37 & (b36 | b35)),
+# since the spare set holds no OAI21 or AOI21.
 set wide_low  [gate NAND2x1_ASAP7_75t_R [list A [header 32 inverted] B [header 33 inverted]]]
-set wide_n    [gate NAND2x1_ASAP7_75t_R [list A [header 34] B $wide_low]]
 set tall_low  [gate NAND2x1_ASAP7_75t_R [list A [header 35 inverted] B [header 36 inverted]]]
-set tall_n    [gate NAND2x1_ASAP7_75t_R [list A [header 37] B $tall_low]]
-set large     [gate NAND2x1_ASAP7_75t_R [list A $wide_n B $tall_n]]
+set large     [gate AO22x1_ASAP7_75t_R [list A1 [header 34] A2 $wide_low B1 [header 37] B2 $tall_low]]
 set dual      [gate NAND2x1_ASAP7_75t_R [list A [header 38 inverted] B [header 39 inverted]]]
 set miss      [gate NAND2x1_ASAP7_75t_R [list A $large B $dual]]
 set set_bit   [gate NOR2x1_ASAP7_75t_R [list A $miss B $loaded_n]]

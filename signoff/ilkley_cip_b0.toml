@@ -24,9 +24,12 @@ layers = ["M1"]
 reason = "metal-only respin: spare cells are connected on V1 and above"
 
 # Change 1 takes about 20 gates and Change 2 under 10 and one flop, all from
-# the spares placed in A0, so no cell is added, moved or removed. The
-# patched synthesis is held to 30 logic cells over A0's, whose netlist holds
-# 180,189 by sign-off's count (R14).
+# the spares placed in A0, so no cell is added, moved or removed. Sign-off
+# gives no figure for each change, only the layout's totals and the
+# netlist's cell counts, so no goal can hold one change's gates. The ECO
+# session counts the spares that each change takes. The patched synthesis is
+# held to 30 logic cells over A0's, whose netlist holds 180,189 by
+# sign-off's count (R14).
 [[goal]]
 figure = "cells_added"
 max    = 0
