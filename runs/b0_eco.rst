@@ -1,16 +1,17 @@
 =====================================
-B1 to B5 metal-only respin B0 on A0
+B1 to B6 metal-only respin B0 on A0
 =====================================
 
 B0 was built from A0's routed database of R16 (``6_final.odb``), whose
 setup at SS reads +32.8 ps and hold at SS +23.8 ps in the ECO session's own
 timing from extracted parasitics (R16's flow figures are +42.0 ps and, at
-FF, +9.4 ps). Each change is a laypnr session of its own
+FF, +9.4 ps). Each change is a layout session of its own
 (``flow/eco.tcl`` with ``flow/eco_change1.tcl`` and
 ``flow/eco_change2.tcl``) that connects free spare cells on V1 and above and
 routes the nets that it touched. No cell was added, moved or resized, and
-the detailed router ended every run with no violation. The runs differ only
-in the change scripts, all with ``THREADS=3``.
+the detailed router ended every run with no violation. B1 to B5 differ only
+in the change scripts, all with ``THREADS=3``. B6 (section 5) changed the
+Change 1 patch and the Change 2 script and ran with ``THREADS=4``.
 
 1 Cells and nets
 ================
@@ -103,9 +104,10 @@ same registers apart with ``last_grant`` free, and none of them apart with
 ``last_grant`` one-hot, as its reset value and every load keep it. The
 check compares next states from any matching state, so a change to a
 netlist whose don't-care choices differ from a new synthesis cannot pass it.
-eqcheck from the reset (``reset_cycles: 8``, ``golden_x: dont_care``) was
-stopped after 37 minutes without an answer to free memory for the other
-checks, so no proof of Change 1 exists yet.
+The equivalence tool, run from the reset with the RTL's unknowns taken as
+don't-cares, was stopped after 37 minutes without an answer to free memory
+for the other checks, so no proof of Change 1 exists yet. Section 5 gives
+the fix.
 
 4 Frozen layout and sign-off
 ============================
@@ -134,3 +136,95 @@ The final-layout check stands in for the frozen M1 item. Run on B5's DEF
 6b9513e) it passed every item, with ``signal-layers pass 0 M1 wires among
 4773123 signal wires and vias, in 0 nets``, the same outline, SLVT share,
 pin edges and chains as A0.
+
+5 Round robin as built, and Change 2 in eight gates (B6)
+=========================================================
+
+A0's RTL writes the round robin as a ``unique case`` on ``last_grant``, so
+each synthesis may grant as it likes where bits 0 and 1 are both set. B0
+keeps A0's gates, and the patched synthesis had filled that state
+differently. A0's routed netlist was simulated with ``last_grant[1:0]``
+held at 11 and ``group`` low, from random values on every other register (a
+scratch script on the netlist reader of ``flow/eco_nets.py``, not kept).
+Its grant was the same function of the request in all 4,096 samples, and
+is given in the table. ``last_grant[2]`` is read by no gate and is not in
+the netlist.
+
+============  ==========================
+Request       A0's grant at 11
+============  ==========================
+none          none
+luma          luma
+Cb            Cb
+luma, Cb      luma
+Cr            Cr
+Cr and any    Cr
+============  ==========================
+
+That is the order of the arm for ``last_grant[1]``: Cr, then luma, then Cb.
+``eco/change1_arbiter.patch`` now writes the round robin as a plain
+priority case that tests ``last_grant[1]`` first, and the model's
+``transform_grant`` takes the same order, so both describe what B0's gates
+do. Reset and every load keep ``last_grant`` one-hot, so no behaviour that
+can be seen changed, and the specification's text stands. The patched
+model's self-test passed 280 of 280 checks.
+
+Change 2 took ten gates in B5, with two NAND2 gates for each size test and
+a third to join them. One AO22 now gives both tests,
+``(b34 & (b33 | b32)) | (b37 & (b36 | b35))``, from the two NAND2 gates that
+form the ORs of the low code bits, so the change takes eight gates and the
+flop. The spare set holds NAND2, NOR2, INV, AO22, BUF and scan flops, and
+no OAI or AOI cell. Change 1 took the same 11 spares as in B5. The table
+gives Change 2's spares in B6.
+
+=======  ======================================  ====  ==============  ======
+Change   Spares                                  Flop  Farthest (um)   Nets
+=======  ======================================  ====  ==============  ======
+2        3 AO22, 4 NAND2, 1 NOR2                 1     10.9            21
+=======  ======================================  ====  ==============  ======
+
+Sign-off's equivalence check on B6 passed every register. Its first run
+(``b0-equiv2``) failed only because the pending row for the registers
+matched nothing, and with the row removed the second passed:
+
+::
+
+  PASS  equiv        6 of 6 items passed, 155 s
+          note: compared only with scan_en = 0
+
+The table compares B5 and B6. The path figures come from ``make b0-paths``
+at SS, the sign-off figures from the runs named in the last column.
+
+=======================================  =========  =========  ==================
+Figure                                   B5         B6         B6 run
+=======================================  =========  =========  ==================
+equivalence, registers                   367 differ pass       ``b0-equiv3``
+Change 2 gates, besides the flop         10         8          ECO session
+nets rerouted, by sign-off               51         46         ``b0-frozen2``
+frozen ``layer/M1`` changes              48         44         ``b0-frozen2``
+setup, func, SS, by sign-off              +23.8 ps   +23.8 ps   ``b0-timing3``
+hold, FF, by sign-off                    +8.7 ps    +8.7 ps    ``b0-timing3``
+setup, shift, SS, by sign-off            +280.9 ps  +280.9 ps  ``b0-timing3``
+any path to the job register             +9.0 ps    +9.0 ps    ``b0-paths``
+any path to ``STATUS``                   +401.3 ps  +400.2 ps  ``b0-paths``
+``LAST_TB`` to any path                  +486.8 ps  +567.4 ps  ``b0-paths``
+=======================================  =========  =========  ==================
+
+Sign-off 1.6d, run again on B6 (``--only frozen``, run ``b0-frozen2``),
+still counts each new V1 via as an M1 shape. It passed placement, base
+layers, pins, pin order and outline, and listed 44 changes on M1, the five
+that it prints each a new ``VIA12`` at a rewired pin. The pending row
+stays. The final-layout check on B6's DEF (``make b0-final-checks
+AS_BUILT=1``) passed every item, with ``signal-layers pass 0 M1 wires among
+4773045 signal wires and vias, in 0 nets``.
+
+Sign-off's slack and electrical checks were first run apart (``b0-slack2``,
+``b0-electrical2``) while a whole sign-off of A0 held most of the
+machine's memory, and the kernel ended one timing session of each
+(``openroad exited with -9: no output``). Run again together at ``-j 2``
+(``b0-timing3``), slack passed 45 of 45 items and electrical 13 of 13.
+
+Not run on B6: the whole B0 sign-off, and with it the bench on the patched
+RTL, drc, lvs, antenna and ir. The B0 own checks other than the
+final-layout check (four-state run, clock gate check, scan shift, clock
+report) were not run either.
