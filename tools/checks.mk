@@ -73,7 +73,7 @@ floorplan-check: $(call built,$(RESULTS)/2_floorplan.odb)
 # read B0's routed views. The placed-netlist scan run and the floorplan
 # checks stay with A0, since B0 keeps A0's placement (sign-off's frozen
 # placement item).
-B0_OWN_CHECKS = b0-xcheck b0-gate-check b0-scan-check-final b0-clock-report b0-final-checks
+B0_OWN_CHECKS = b0-xcheck b0-gate-check b0-scan-check-final b0-clock-report b0-final-checks b0-frozen-m1
 B0_REPORTS    = $(B0)/reports
 
 .PHONY: $(B0_OWN_CHECKS)
@@ -99,6 +99,16 @@ b0-final-checks: $(call built,$(B0_VIEWS)/6_final.def)
 	$(B0_ORFS) run FINAL_DEF=$(B0_VIEWS)/6_final.def FINAL_WORK_DIR=$(B0_REPORTS)/check_final \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/check_final.tcl RUN_LOG_NAME_STEM=check_final > $(B0_REPORTS)/check_final.txt; \
 	  status=$$?; grep -E '^[a-z-]+ +(pass|FAIL) |^check_final|ERROR' $(B0_REPORTS)/check_final.txt; exit $$status
+
+# M1 mask against A0's routed DEF. It stands in for sign-off's frozen M1
+# item, which counts the M1 enclosure of every new V1 via as a change.
+B0_M1_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+             $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+
+b0-frozen-m1: $(call built,$(B0_VIEWS)/6_final.def) $(call built,$(B0)/a0_final.def)
+	@mkdir -p $(B0_REPORTS)
+	python3 $(FLOW_ROOT)/flow/frozen_m1.py $(B0)/a0_final.def $(B0_VIEWS)/6_final.def $(B0_M1_LEFS) \
+	  | tee $(B0_REPORTS)/frozen_m1.txt; exit $${PIPESTATUS[0]}
 
 # ------------------------------------------------------------------ planted faults
 
