@@ -1,18 +1,18 @@
 diff --git a/tb/ilkley_cip_tb.sv b/tb/ilkley_cip_tb.sv
-index 554487a..0ddfe1a 100644
+index 535f7bf..79a2668 100644
 --- a/tb/ilkley_cip_tb.sv
 +++ b/tb/ilkley_cip_tb.sv
 @@ -673,6 +673,9 @@ module ilkley_cip_tb;
      run_segment(generator.load_cases("tests/cases/tall_and_bottom.txt"));
      run_segment(generator.load_cases("tests/cases/sequencing.txt"));
      test_transform_order(generator);
-+    test_luma_favour(generator, "tests/cases/luma_favour_cclm.txt");
-+    test_luma_favour(generator, "tests/cases/luma_favour_joint.txt");
-+    test_luma_favour(generator, "tests/cases/luma_favour_order.txt");
++    test_luma_favour(generator, "luma_favour_cclm.txt");
++    test_luma_favour(generator, "luma_favour_joint.txt");
++    test_luma_favour(generator, "luma_favour_order.txt");
    endtask
  
    // The Cb port is held until chroma headers back up on the link, so that the
-@@ -725,6 +728,71 @@ module ilkley_cip_tb;
+@@ -725,6 +728,76 @@ module ilkley_cip_tb;
      end
    endtask
  
@@ -24,14 +24,19 @@ index 554487a..0ddfe1a 100644
 +  // the waiting TB leaves before the eligible TB's first beat. Luma TBs after
 +  // it are not waited for and keep the round robin order, behind the
 +  // eligible TB.
-+  task automatic test_luma_favour(tb_generator generator, string path);
++  task automatic test_luma_favour(tb_generator generator, string name);
++    string     folder;
 +    tb_segment segment;
 +    tb_block   eligible;
 +    tb_block   waiting;
 +    tb_block   next_luma;
 +    int        ahead;
 +
-+    segment   = generator.load_cases(path);
++    // These case files come with the change, in the patched copy of the
++    // tests, whose folder the design description passes as +cases.
++    folder = "tests/cases";
++    void'($value$plusargs("cases=%s", folder));
++    segment   = generator.load_cases({folder, "/", name});
 +    eligible  = null;
 +    waiting   = null;
 +    next_luma = null;
@@ -85,10 +90,10 @@ index 554487a..0ddfe1a 100644
      longint start;
      start = cycle;
 diff --git a/tb/plan.rst b/tb/plan.rst
-index d50205c..29418ce 100644
+index 00b81ad..e36e4b6 100644
 --- a/tb/plan.rst
 +++ b/tb/plan.rst
-@@ -95,6 +95,11 @@ transform order                in the transform order case, the last luma TB
+@@ -114,6 +114,11 @@ transform order                in the transform order case, the last luma TB
                                 TB's first beat, because the round robin
                                 grants Cb after luma and residuals return in
                                 grant order
@@ -100,7 +105,7 @@ index d50205c..29418ce 100644
  stream progress                a beat moves on some port at least every 3,000
                                 cycles while a picture is owed
  clock period                   10 core cycles take 10 periods (a wrong
-@@ -127,7 +132,8 @@ Plusargs                               Content
+@@ -146,7 +151,8 @@ Plusargs                               Content
  ``+test=cases +seed=4``                the design review case file, the wide       R-1, R-4,
                                         angle case file, the tall TB and picture    R-5
                                         bottom case file, the sequencing case
@@ -110,9 +115,9 @@ index d50205c..29418ce 100644
  ``+test=act +seed=5``                  ACT CUs in every combination of coded       R-4
                                         flags and joint modes, without and with
                                         back-pressure
-@@ -204,6 +210,35 @@ holds ``luma_res_ready`` low until the coded Cb TB waits beside luma TBs
- that the transform has not yet taken. When the residual port is released
- the Cb TB must be granted first.
+@@ -241,6 +247,38 @@ ACT TBs in the single tree units and coded, CCLM and joint Cb-Cr TBs in the dual
+ units. With ``+l2_every_tb`` the latency run fails unless every kind of
+ dependent TB but the uncoded one has been checked behind a large TB.
  
 +The three luma favour case files check the transform grant of revision B0.
 +Each fills the transform with coded 32x32 luma TBs while ``luma_res_ready``
@@ -122,7 +127,10 @@ index d50205c..29418ce 100644
 +released once a luma TB that follows the waiting TB is on the link. The
 +waiting loop is then stalled and depends on luma, so the luma TBs ahead of
 +the waiting TB must be granted before the eligible TB, and the luma TB
-+behind it after. The cases are listed below.
++behind it after. The case files come with the change, so the bench reads
++them from the folder that ``+cases`` names (``tests/cases`` by default), and
++B0's design description points it at the patched copy of the tests. The
++cases are listed below.
 +
 +==========================  ================================================
 +Case file                   Waiting TB and grant order
@@ -146,7 +154,7 @@ index d50205c..29418ce 100644
  In the reset sweep a PIC_SIZE write or a STALL_CB read is started, and the
  reset is asserted at each nanosecond from the start of its address phase until
  4 ns after such a transfer would end. The transfer must end with OKAY, with
-@@ -233,6 +268,10 @@ stream progress            design revisions that stop on ACT and joint TUs
+@@ -316,6 +354,10 @@ stream progress            design revisions that stop on ACT and joint TUs
  clock period               a run with a 1ns/1ns timescale
  transform order            a design variant whose link register marks every
                             header that waits there as CCLM

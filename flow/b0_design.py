@@ -28,6 +28,10 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [moved(path, folder) for path in bench.get(key, [])]
+
+    # The bench runs from the project's root, so the case files that come
+    # with a change are named by their folder in the patched copy.
+    bench["plusargs"] = [f"{line} +cases={folder}/tests/cases" for line in bench["plusargs"]]
     design["inc"] = [moved(path, folder) for path in design.get("inc", [])]
 
     json.dump(design, sys.stdout, indent=2)
