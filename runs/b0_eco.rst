@@ -224,7 +224,25 @@ machine's memory, and the kernel ended one timing session of each
 (``openroad exited with -9: no output``). Run again together at ``-j 2``
 (``b0-timing3``), slack passed 45 of 45 items and electrical 13 of 13.
 
-Not run on B6: the whole B0 sign-off, and with it the bench on the patched
-RTL, drc, lvs, antenna and ir. The B0 own checks other than the
-final-layout check (four-state run, clock gate check, scan shift, clock
-report) were not run either.
+B0's own checks all passed on B6, each run alone with ``AS_BUILT=1``. The
+table lists them.
+
+=========================  ================================================================
+Check                      Result on B6
+=========================  ================================================================
+``b0-xcheck``              520 core and 207 fabric samples, 0 unknown, 0 wrong in reset
+``b0-gate-check``          4 of 4 runs with ``BENCH PASS`` and ``GATES PASS``, 1,110 gates
+``b0-scan-check-final``    9 chains, 0 mismatches
+``b0-clock-report``        349.9 ps mean insertion and 39.9 ps skew at SS, ports +21.2 ps
+``b0-final-checks``        every item, 0 M1 wires
+=========================  ================================================================
+
+``make b0-equivalence`` ended without an answer after 9 minutes (exit 2).
+The tool found 1,298 registers without a partner and asked for the reset to
+be named, so the routed netlist is still not proved against the patched RTL
+by the equivalence tool. Sign-off's equivalence check above is the proof
+that the configuration asks for.
+
+Not run on B6: the whole B0 sign-off, and with it the full bench on the
+patched RTL, drc, lvs, antenna and ir. The bench ran on the patched RTL
+only inside the clock gate check's four runs.
