@@ -239,9 +239,12 @@ Check                      Result on B6
 
 ``make b0-equivalence`` ended without an answer after 9 minutes (exit 2).
 The tool found 1,298 registers without a partner and asked for the reset to
-be named, so the routed netlist is still not proved against the patched RTL
-by the equivalence tool. Sign-off's equivalence check above is the proof
-that the configuration asks for.
+be named. A second run in a scratch folder, with both resets named and
+held for eight cycles, was ended by signal 9 after 41 minutes, again without
+an answer, while the machine's memory was short. The routed netlist is
+therefore still not proved against the patched RTL by the equivalence tool,
+and the target is not among B0's own checks. Sign-off's equivalence check
+above is the proof that the configuration asks for.
 
 Not run on B6: the whole B0 sign-off, and with it the full bench on the
 patched RTL, drc, lvs, antenna and ir. The bench ran on the patched RTL
