@@ -178,14 +178,32 @@ b0-paths: $(B0_RESULTS)/6_final.odb
 # As for A0: eqcheck in the real folder, inputs one below, scan outputs off
 # the reference and scan_en held low, against the patched RTL.
 B0_EQ_DIR = $(shell mkdir -p $(B0)/equivalence && cd $(B0)/equivalence && pwd -P)
+B0_ECO_LOGS = $(foreach change,$(B0_CHANGES),$(B0_LAYOUT)/logs/asap7/ilkley_cip/base/eco_$(change).log)
 
 .PHONY: b0-equivalence
 b0-equivalence: $(B0_EQ_DIR)/verdict.txt
 
+# A register that the patches add is a spare flop in B0, named spare_*, so
+# the hints of the patched synthesis find no cell for it, and eqcheck found
+# no partner for it and no relation between the registers behind it. The
+# compared copy of the netlist gives that flop the name that the patched
+# synthesis gave the register. eqcheck still proves the pairing.
 $(B0_EQ_DIR)/verdict.txt: $(B0_RESULTS)/6_final.odb $(B0_SYNTH)/ilkley_cip.v
 	rm -rf $(B0_EQ_DIR)/in $@ && mkdir -p $(B0_EQ_DIR)/in
 	EXPORT_DB=$(B0_RESULTS)/6_final.odb EXPORT_DIR=$(B0_EQ_DIR)/in EXPORT_EQUIVALENCE=1 \
 	  $(LAYPNR) -threads $(THREADS) -exit $(FLOW_ROOT)/tools/export.tcl > $(B0_EQ_DIR)/export.log 2>&1
+	@added=$$(awk -F'\t' 'NR == FNR { a0[$$1]; next } $$2 == "kept" && !($$1 in a0) { print $$3 }' \
+	  $(SYNTH_DIR)/registers.tsv $(B0_SYNTH)/registers.tsv) || exit 1; \
+	taken=$$(sed -n -E 's/^ECO [^:]+: (spare_[0-9_]+) \((SDF|DFF).*/\1/p' $(B0_ECO_LOGS)) || exit 1; \
+	echo "registers added by the patches: $${added:-none}"; \
+	echo "spare flops taken by the changes: $${taken:-none}"; \
+	if [ -n "$$added$$taken" ]; then \
+	  if [ $$(echo $$added | wc -w) -ne 1 ] || [ $$(echo $$taken | wc -w) -ne 1 ]; then \
+	    echo "pair each added register with its spare flop"; exit 1; fi; \
+	  sed -i "s| $$taken (| \\\\$$added  (|" $(B0_EQ_DIR)/in/6_final_functional.v; \
+	  test $$(grep -c -F " \\$$added  (" $(B0_EQ_DIR)/in/6_final_functional.v) -eq 1 \
+	    || { echo "$$taken not renamed"; exit 1; }; \
+	fi
 	cd $(FLOW_ROOT) && $(GATESYN) ref --top ilkley_cip $(addprefix --lib ,$(LIBERTY_FILES)) --remove-port scan_out \
 	  --findings $(B0_EQ_DIR)/in/findings.txt -o $(B0_EQ_DIR)/in/ref.v $$(cat $(B0_SYNTH)/files.f) > $(B0_EQ_DIR)/ref.log 2>&1
 	cp -r $(B0_SYNTH)/stages $(B0_EQ_DIR)/in/stages
