@@ -70,10 +70,12 @@ floorplan-check: $(call built,$(RESULTS)/2_floorplan.odb)
 # The checks that apply to the respin, each with its results under build/b0.
 # The four-state run takes the patched RTL and the gate check the patched
 # copy of design and bench, from its own script in that copy. The others
-# read B0's routed views. The placed-netlist scan run and the floorplan
-# checks stay with A0, since B0 keeps A0's placement (sign-off's frozen
-# placement item).
-B0_OWN_CHECKS = b0-xcheck b0-gate-check b0-scan-check-final b0-clock-report b0-final-checks b0-frozen-m1
+# read B0's routed views, and b0-equivalence (b0.mk) compares B0's routed
+# netlist with the patched RTL. The placed-netlist scan run and the
+# floorplan checks stay with A0, since B0 keeps A0's placement (sign-off's
+# frozen placement item).
+B0_OWN_CHECKS = b0-xcheck b0-gate-check b0-scan-check-final b0-clock-report b0-final-checks b0-frozen-m1 \
+                b0-equivalence
 B0_REPORTS    = $(B0)/reports
 
 .PHONY: $(B0_OWN_CHECKS)
