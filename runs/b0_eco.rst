@@ -237,15 +237,62 @@ Check                      Result on B6
 ``b0-final-checks``        every item, 0 M1 wires
 =========================  ================================================================
 
-``make b0-equivalence`` ended without an answer after 9 minutes (exit 2).
-The tool found 1,298 registers without a partner and asked for the reset to
-be named. A second run in a scratch folder, with both resets named and
-held for eight cycles, was ended by signal 9 after 41 minutes, again without
-an answer, while the machine's memory was short. The routed netlist is
-therefore still not proved against the patched RTL by the equivalence tool,
-and the target is not among B0's own checks. Sign-off's equivalence check
-above is the proof that the configuration asks for.
+The equivalence tool's check of B0 (``make b0-equivalence``) first ended
+without an answer. Section 6 gives the cause and the fix, after which it
+passed and joined B0's own checks.
 
 Not run on B6: the whole B0 sign-off, and with it the full bench on the
 patched RTL, drc, lvs, antenna and ir. The bench ran on the patched RTL
 only inside the clock gate check's four runs.
+
+6 Equivalence of the routed netlist (B6)
+========================================
+
+``make b0-equivalence`` compares B0's routed netlist with the patched RTL
+in the form of A0's check, guided by the stages of the patched synthesis.
+Its first run on B6 ended without an answer after 525 s (exit 2). The
+tool found no partner for 1,298 registers of the reference, left bit 0 of
+``STATUS`` undecided one cycle on, and asked for the reset to be named. A
+run with both resets named and held for eight cycles was ended by signal 9
+after 41 minutes, while the machine's memory was short.
+
+Most registers without a partner are bits that synthesis removes because
+nothing reads them (1,907 in the patched synthesis's register record), as
+they are in A0's check. The one that mattered is Change 2's
+load flop ``header_loaded``, which feeds bit 0 of ``STATUS``. The patched
+synthesis gives it a cell of its own, and the stages that guide the tool
+name that cell. In B0 the flop is the spare ``spare_60_13``, whose name
+matches nothing in them, so the tool found no partner for it and no
+relation between the registers behind ``STATUS``.
+
+The copy of the netlist that the check compares now gives that spare flop
+the name that the patched synthesis gave the register. The target finds
+the pair itself: the registers that the patched synthesis keeps and A0's
+does not, and the spare flops named in the ECO sessions' logs. It fails
+unless there is one of each, or none of either. The name is only a guide,
+because the tool compares free registers and proves every pairing. The
+database, the hand-off netlist and the frozen comparison keep the name
+``spare_60_13``.
+
+The table compares the two runs, each at four threads.
+
+==================================  ====================  ====================
+Figure                              first run             flop named
+==================================  ====================  ====================
+verdict                             no answer (exit 2)    equivalent (exit 0)
+compare points decided              0 of 4,721            4,721 of 4,721
+outputs, register inputs, macros    275, 3,312, 1,134     275, 3,312, 1,134
+time of the tool                    525 s                 128 s
+peak memory of the tool             7.8 GB                7.8 GB
+==================================  ====================  ====================
+
+The passing run made the whole target in 133 s, with the routed database's
+export and the reference. This build folder's A0 stamps predate the current
+synthesis script, so make was given ``-o`` on B6's final database and the
+patched synthesis, which keeps it from rebuilding A0 and B0. A clean build
+of ``make signoff`` builds both first.
+
+The check holds the scan enable low and leaves the scan outputs out, so
+scan mode is not compared by it, and it does not judge glitches or
+crossings, as in A0's check. B0's scan shift run through every chain
+covers the chains, and sign-off's crossing check the crossings.
