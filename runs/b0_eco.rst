@@ -292,6 +292,12 @@ synthesis script, so make was given ``-o`` on B6's final database and the
 patched synthesis, which keeps it from rebuilding A0 and B0. A clean build
 of ``make signoff`` builds both first.
 
+The same comparison was run once on a bad input, a copy of the compared
+netlist with Change 2's NOR2 (``spare_60_20``, which forms the set term)
+swapped for an OR2. It ended without an answer after 873 s (exit 2), with
+1,296 registers without a partner, so the target fails on it, because
+only a proof passes.
+
 The check holds the scan enable low and leaves the scan outputs out, so
 scan mode is not compared by it, and it does not judge glitches or
 crossings, as in A0's check. B0's scan shift run through every chain
