@@ -296,7 +296,10 @@ The same comparison was run once on a bad input, a copy of the compared
 netlist with Change 2's NOR2 (``spare_60_20``, which forms the set term)
 swapped for an OR2. It ended without an answer after 873 s (exit 2), with
 1,296 registers without a partner, so the target fails on it, because
-only a proof passes.
+only a proof passes. A second copy gave the register's name to an unused
+spare flop (``spare_60_7``) and left ``spare_60_13`` as it is. That run also
+ended without an answer, after 640 s (exit 2), so a name that points at
+the wrong flop is not taken on trust.
 
 The check holds the scan enable low and leaves the scan outputs out, so
 scan mode is not compared by it, and it does not judge glitches or
