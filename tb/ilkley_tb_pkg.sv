@@ -78,6 +78,7 @@ package ilkley_tb_pkg;
     longint out_last;
     longint idle_at_header;
     bit     ready_gap;
+    longint reconstructed;
 
     function new();
       index          = NONE;
@@ -91,6 +92,7 @@ package ilkley_tb_pkg;
       out_last       = -1;
       idle_at_header = 0;
       ready_gap      = 0;
+      reconstructed  = -1;
     endfunction
 
     function int log2(int value);

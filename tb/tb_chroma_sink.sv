@@ -161,32 +161,107 @@ module tb_chroma_sink #(
     return ready;
   endfunction
 
-  // A CCLM TB's luma counts as delivered once the luma partition has offered
-  // the request for its co-located block early enough to send it whole at one
-  // beat per cycle. The block may take it later, because it holds luma_rec_ready
-  // low until the CCLM job can enter the shared core, and that wait is the
-  // block's own. The Cb and Cr TBs of a unit each request it, Cb first.
-  function automatic bit luma_delivered(tb_block block, longint by);
-    tb_block partner;
-    int      wanted;
-    wanted = 1;
-    if (PLANE == 2) begin
-      partner = partner_of(block, 1);
-      if (partner != null && partner.mode >= 81) begin
-        wanted = 2;
-      end
-    end
-    foreach (luma_requests[i]) begin
-      if (luma_requests[i].accepted >= block.link_first && luma_requests[i].x == block.x
-          && luma_requests[i].y == block.y && luma_requests[i].w == block.w && luma_requests[i].h == block.h) begin
-        wanted--;
-        if (wanted == 0) begin
-          return luma_requests[i].offered >= 0
-                 && luma_requests[i].offered + luma_requests[i].w * luma_requests[i].h / 4 <= by;
+  // Cycle by which the luma partition model had reconstructed every sample of a
+  // request, or -1 while some are still owed.
+  function automatic longint reconstructed_at(tb_request request);
+    longint latest;
+    int     owner;
+    latest = 0;
+    for (int y = request.y; y < request.y + request.h && y < seg.pic_h; y++) begin
+      for (int x = request.x; x < request.x + request.w && x < seg.pic_w; x++) begin
+        owner = seg.owner(x, y);
+        if (owner != NONE) begin
+          if (seg.luma_blocks[owner].reconstructed < 0) begin
+            return -1;
+          end
+          if (seg.luma_blocks[owner].reconstructed > latest) begin
+            latest = seg.luma_blocks[owner].reconstructed;
+          end
         end
       end
     end
-    return 0;
+    return latest;
+  endfunction
+
+  function automatic bit is_co_located(tb_request request, tb_block block);
+    return request.x == block.x && request.y == block.y && request.w == block.w && request.h == block.h;
+  endfunction
+
+  // Cycle from which a CCLM TB's luma counts as delivered, or -1 while that
+  // cannot be told. The block may request a CCLM TB's luma once its header is
+  // taken, every earlier 64x64 unit has ended and the CCLM TB before it in the
+  // merged order has had its luma, and nothing else lets it wait. Each of its
+  // requests from then on, with any unit-end request between, is counted at the
+  // model's stated latency and one beat per cycle. A request sent later, or luma
+  // taken later, is the block's own wait and counts against it, so the earlier
+  // of that time and the luma partition's actual offer is taken.
+  function automatic longint luma_delivered_at(tb_block block);
+    int     consumed;
+    int     found;
+    int     latency;
+    longint chain_end;
+    longint start;
+    longint ready;
+    longint offered;
+    tb_block other;
+
+    latency   = (luma_latency > 0) ? luma_latency : 8;
+    consumed  = -1;
+    chain_end = 0;
+    foreach (seg.blocks[i]) begin
+      other = seg.blocks[i];
+      if (other.comp == 0 || other.mode < 81) begin
+        continue;
+      end
+      found = NONE;
+      for (int r = consumed + 1; r < luma_requests.size(); r++) begin
+        if (is_co_located(luma_requests[r], other)) begin
+          found = r;
+          break;
+        end
+      end
+      if (found == NONE || other.link_first < 0) begin
+        return -1;
+      end
+
+      start = (chain_end > other.link_first) ? chain_end : other.link_first;
+      for (int u = 0; u < other.unit; u++) begin
+        if (seg.units[u].end_cycle < 0) begin
+          return -1;
+        end
+        if (seg.units[u].end_cycle > start) begin
+          start = seg.units[u].end_cycle;
+        end
+      end
+      ready = reconstructed_at(luma_requests[found]);
+      if (ready < 0) begin
+        return -1;
+      end
+      if (ready > start) begin
+        start = ready;
+      end
+      chain_end = start;
+      for (int r = consumed + 1; r <= found; r++) begin
+        chain_end += latency + luma_requests[r].w * luma_requests[r].h / 4;
+      end
+      consumed = found;
+
+      if (other == block) begin
+        // a luma partition under back-pressure may be slower than stated
+        offered = luma_requests[found].offered;
+        if (offered >= 0) begin
+          offered += luma_requests[found].w * luma_requests[found].h / 4;
+        end
+        if (req_ready_percent < 100 || rec_gap_percent > 0) begin
+          return offered;
+        end
+        if (offered >= 0 && offered < chain_end) begin
+          return offered;
+        end
+        return chain_end;
+      end
+    end
+    return -1;
   endfunction
 
   // Every dependent TB: its first beat leaves within 15 cycles of the previous
@@ -196,14 +271,21 @@ module tb_chroma_sink #(
   function automatic void check_chain_every(tb_block block, tb_block previous);
     longint residual;
     longint interval;
+    longint luma;
+    string  luma_note;
     if (chroma_ready_percent < 100 || chroma_ready_low >= previous.out_last) begin
       return;
     end
     if (block.act && res_ready_low >= previous.out_last) begin
       return;
     end
-    if (block.mode >= 81 && !luma_delivered(block, previous.out_last)) begin
-      return;
+    luma_note = "";
+    if (block.mode >= 81) begin
+      luma = luma_delivered_at(block);
+      if (luma < 0 || luma > previous.out_last) begin
+        return;
+      end
+      luma_note = $sformatf(" (luma counted from cycle %0d)", luma);
     end
     residual = residual_waiting(block);
     if (residual < 0 || residual > previous.out_last) begin
@@ -216,8 +298,8 @@ module tb_chroma_sink #(
       bound_15_worst = int'(interval);
     end
     if (interval > 15) begin
-      tb_error($sformatf("%s: first beat %0d cycles after the last beat of %s, bound 15",
-                         block.describe(), interval, previous.describe()));
+      tb_error($sformatf("%s: first beat %0d cycles after the last beat of %s, bound 15%s",
+                         block.describe(), interval, previous.describe(), luma_note));
     end
   endfunction
 

@@ -73,6 +73,7 @@ module tb_luma_partition (
           break;
         end
       end
+      block.reconstructed = cycle;
       next_recon++;
     end
     seg.luma_reconstructed = next_recon - 1;
