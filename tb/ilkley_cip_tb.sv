@@ -670,10 +670,12 @@ module ilkley_cip_tb;
     back_pressure(0);
     run_segment(generator.load_cases("tests/cases/design_review.txt"));
     run_segment(generator.load_cases("tests/cases/wide_angles.txt"));
-    run_segment(generator.load_cases("tests/cases/long_side_extension.txt"));
     run_segment(generator.load_cases("tests/cases/tall_and_bottom.txt"));
     run_segment(generator.load_cases("tests/cases/sequencing.txt"));
     test_transform_order(generator);
+
+    // Kept last, so that the random draws of the segments above stay as they were.
+    run_segment(generator.load_cases("tests/cases/long_side_extension.txt"));
   endtask
 
   // The Cb port is held until chroma headers back up on the link, so that the
