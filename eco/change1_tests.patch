@@ -1,18 +1,18 @@
 diff --git a/tb/ilkley_cip_tb.sv b/tb/ilkley_cip_tb.sv
-index 535f7bf..79a2668 100644
+index a72dd23..7f9fe72 100644
 --- a/tb/ilkley_cip_tb.sv
 +++ b/tb/ilkley_cip_tb.sv
-@@ -673,6 +673,9 @@ module ilkley_cip_tb;
-     run_segment(generator.load_cases("tests/cases/tall_and_bottom.txt"));
-     run_segment(generator.load_cases("tests/cases/sequencing.txt"));
-     test_transform_order(generator);
+@@ -676,6 +676,9 @@ module ilkley_cip_tb;
+ 
+     // Kept last, so that the random draws of the segments above stay as they were.
+     run_segment(generator.load_cases("tests/cases/long_side_extension.txt"));
 +    test_luma_favour(generator, "luma_favour_cclm.txt");
 +    test_luma_favour(generator, "luma_favour_joint.txt");
 +    test_luma_favour(generator, "luma_favour_order.txt");
    endtask
  
    // The Cb port is held until chroma headers back up on the link, so that the
-@@ -725,6 +728,76 @@ module ilkley_cip_tb;
+@@ -728,6 +731,76 @@ module ilkley_cip_tb;
      end
    endtask
  
@@ -90,10 +90,10 @@ index 535f7bf..79a2668 100644
      longint start;
      start = cycle;
 diff --git a/tb/plan.rst b/tb/plan.rst
-index 00b81ad..e36e4b6 100644
+index 9265661..7da5e98 100644
 --- a/tb/plan.rst
 +++ b/tb/plan.rst
-@@ -114,6 +114,11 @@ transform order                in the transform order case, the last luma TB
+@@ -112,6 +112,11 @@ transform order                in the transform order case, the last luma TB
                                 TB's first beat, because the round robin
                                 grants Cb after luma and residuals return in
                                 grant order
@@ -105,19 +105,21 @@ index 00b81ad..e36e4b6 100644
  stream progress                a beat moves on some port at least every 3,000
                                 cycles while a picture is owed
  clock period                   10 core cycles take 10 periods (a wrong
-@@ -146,7 +151,8 @@ Plusargs                               Content
+@@ -144,8 +149,9 @@ Plusargs                               Content
  ``+test=cases +seed=4``                the design review case file, the wide       R-1, R-4,
-                                        angle case file, the tall TB and picture    R-5
-                                        bottom case file, the sequencing case
--                                       file and the transform order case
-+                                       file, the transform order case and the
-+                                       three luma favour cases of revision B0
+                                        angle and long side extension case files,   R-5
+                                        the tall TB and picture bottom case file,
+-                                       the sequencing case file and the
+-                                       transform order case
++                                       the sequencing case file, the
++                                       transform order case and the three
++                                       luma favour cases of revision B0
  ``+test=act +seed=5``                  ACT CUs in every combination of coded       R-4
                                         flags and joint modes, without and with
                                         back-pressure
-@@ -241,6 +247,38 @@ ACT TBs in the single tree units and coded, CCLM and joint Cb-Cr TBs in the dual
- units. With ``+l2_every_tb`` the latency run fails unless every kind of
- dependent TB but the uncoded one has been checked behind a large TB.
+@@ -261,6 +267,38 @@ request or a hold on ``luma_rec_ready`` counts against the block. Under
+ back-pressure the luma partition model may itself be slower, and only the
+ first cycle counts.
  
 +The three luma favour case files check the transform grant of revision B0.
 +Each fills the transform with coded 32x32 luma TBs while ``luma_res_ready``
@@ -154,7 +156,7 @@ index 00b81ad..e36e4b6 100644
  In the reset sweep a PIC_SIZE write or a STALL_CB read is started, and the
  reset is asserted at each nanosecond from the start of its address phase until
  4 ns after such a transfer would end. The transfer must end with OKAY, with
-@@ -316,6 +354,10 @@ stream progress            design revisions that stop on ACT and joint TUs
+@@ -336,6 +374,10 @@ stream progress            design revisions that stop on ACT and joint TUs
  clock period               a run with a 1ns/1ns timescale
  transform order            a design variant whose link register marks every
                             header that waits there as CCLM
