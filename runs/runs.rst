@@ -59,7 +59,13 @@ either. Their record is ``b0_eco.rst``.
 
 P1, the first attempt at the L2 bound with the prediction core busy, was
 built to placement from a side branch and not taken. Its record is
-``interleaved_prediction.rst``.
+``interleaved_prediction.rst``. P2, the second attempt, shares the CCLM luma
+of a transform unit's Cb and Cr TBs and the DC unit between the planes and
+announces CCLM TBs while the TB before them is predicted. It was built to
+placement at 4 threads (57.6% at the floorplan and -2.1 ps placed on its
+first netlist, 57.5% and -75.6 ps on its last) and not taken. Its record is
+``interleaved_prediction_p2.rst``, with the whole change as
+``interleaved_prediction_p2.patch``.
 
 P3, an attempt at the same bound with one job context and preemption,
 stopped before its RTL, because a suspended TB's references are kept
