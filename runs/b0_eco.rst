@@ -305,3 +305,80 @@ The check holds the scan enable low and leaves the scan outputs out, so
 scan mode is not compared by it, and it does not judge glitches or
 crossings, as in A0's check. B0's scan shift run through every chain
 covers the chains, and sign-off's crossing check the crossings.
+
+7 Whole sign-off of B0 (B7)
+===========================
+
+B7 is ``make signoff-b0 THREADS=8`` at 5561219 in the build folder of R17,
+whose A0 layout make took as it stood, since nothing that A0's stages read
+had changed. It built B0 from A0's routed database, ran the whole sign-off
+of ``signoff/ilkley_cip_b0.toml`` and then B0's own checks. Its ECO stages
+chose the same spares and gave the same nets as B6.
+
+A first start at d5121d4 failed the bench's cases run, because
+the luma favour case files come with Change 1 and lie only in the patched
+copy of the tests, while the bench runs from the project's root and read
+``tests/cases``. The bench now takes the folder from ``+cases``, which B0's
+design description sets to the patched copy (5561219), and that run was
+stopped after its bench and started again.
+
+The run ended with SIGNOFF FAIL on the record check alone, besides the
+frozen M1 item that ``signoff/pending`` lists as a fault of the command.
+
+::
+
+  OPEN  frozen       5 of 6 items passed, 1423 s
+          fail layer/M1: 44 changes: _092_ (VIA12 new at 157.653 13.923), ...
+  PASS  goals        6 of 6 items passed, 0 s
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for ilkley_cip_b0: run once with --record, and commit it
+  SIGNOFF FAIL ilkley_cip_b0 (not signed off): 28 passed; failed: record; open: frozen; not applicable: antenna, rebuilt, levels, faults
+
+The record file held no row for B0, since no B0 run had recorded its
+figures. Every other check passed. The table gives B7's figures beside
+R17's, from the same build folder.
+
+==============================  ===================  ===================
+Figure                          A0 (R17)             B0 (B7)
+==============================  ===================  ===================
+setup, func, SS                 +45.7 ps             +23.8 ps
+setup, shift, SS                +280.7 ps            +280.9 ps
+hold, both modes, FF            +8.7 ps              +8.7 ps
+clock skew, port skew           39.0 ps, 22.2 ps     39.0 ps, 22.2 ps
+logic cells, by sign-off        180,189              179,828
+cells added, moved, removed     n/a                  0, 0, 0
+nets rerouted                   n/a                  46
+wire                            1.908 m              1.909 m
+power                           120.6 mW             120.6 mW
+static IR drop                  0.62%                0.62%
+DRC, LVS, routing               pass                 pass
+mutants, whole and control      26 of 30, 18 of 20   28 of 30, 18 of 20
+coverage, lines and branches    99.7%, 99.6%         99.7%, 99.6%
+``bench_ctu_cycles``            5,387                5,387
+==============================  ===================  ===================
+
+The logic cell count of B0 is that of the patched synthesis, which
+sign-off's size check counts, so it is not A0's count plus the spares.
+B0's own checks ran after the sign-off command, each on B7's views.
+
+B0's six own checks all passed after the sign-off command.
+
+::
+
+  own check b0-xcheck: pass
+  own check b0-gate-check: pass
+  own check b0-scan-check-final: pass
+  own check b0-clock-report: pass
+  own check b0-final-checks: pass
+  own check b0-frozen-m1: pass
+  shift  SS   47913   331.2   349.9   371.1   39.9      10   348.5   361.1   18374   +21.2      71.9    none
+  signal-layers pass 0 M1 wires among 4773045 signal wires and vias, in 0 nets
+  frozen_m1: V1 vias with an M1 enclosure: 764201 before, 764220 after, 102 added, 83 removed
+  frozen_m1: vias whose M1 enclosure leaves its pin's M1: 0
+  frozen_m1: PASS, the M1 mask is unchanged
+
+The own check list of 5561219 did not yet hold ``b0-equivalence``, which
+was added after the run, so B7's routed netlist was proved equal to the
+patched RTL by the equivalence tool in B6's build folder on the same ECO
+result (section 6), not within B7. A run of the record with ``--record``
+followed B7, so that the next whole run of B0 can be compared.

@@ -210,3 +210,10 @@ idle and ``THREADS`` left to ``nproc`` (15). It passed in 677 s (11.3
 minutes): the flow reached detailed placement at 166 s, the equivalence
 check proved the placed netlist at 282 s, and the early sign-off, the clock
 gate check and the bench with its mutants and coverage ended at 677 s.
+
+C6 ran the same way on a clean clone of f37efe0, the first landing with the
+B0 whole-run changes, the merged bench and the P2 record, while B0's own
+checks ran beside it. It passed in 571 s (9.5 minutes). A first try of the
+same clone, started while B0's whole sign-off held most of the memory, lost
+its bench and equivalence steps to the kernel's out-of-memory killer and
+failed. It is not a fault of the checks.

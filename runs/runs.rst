@@ -54,8 +54,9 @@ own check fails on a bad input, are recorded in ci_time.rst.
 The hand-off views are not runs of the flow. The record of their timing
 models on the A0 layout is ``handoff_models.rst``.
 
-The B0 builds B1 to B5 on R16's routed database are not runs of the flow
-either. Their record is ``b0_eco.rst``.
+The B0 builds B1 to B7 on the routed A0 database are not runs of the flow
+either. Their record is ``b0_eco.rst``, and B7 is B0's whole sign-off in
+R17's build folder.
 
 P1, the first attempt at the L2 bound with the prediction core busy, was
 built to placement from a side branch and not taken. Its record is
