@@ -313,7 +313,7 @@ B7 is ``make signoff-b0 THREADS=8`` at 5561219 in the build folder of R17,
 whose A0 layout make took as it stood, since nothing that A0's stages read
 had changed. It built B0 from A0's routed database, ran the whole sign-off
 of ``signoff/ilkley_cip_b0.toml`` and then B0's own checks. Its ECO stages
-chose the same spares and gave the same nets as B6.
+gave B6's log lines, netlist and DEF byte for byte.
 
 A first start at d5121d4 failed the bench's cases run, because
 the luma favour case files come with Change 1 and lie only in the patched
@@ -378,7 +378,7 @@ B0's six own checks all passed after the sign-off command.
   frozen_m1: PASS, the M1 mask is unchanged
 
 The own check list of 5561219 did not yet hold ``b0-equivalence``, which
-was added after the run, so B7's routed netlist was proved equal to the
-patched RTL by the equivalence tool in B6's build folder on the same ECO
-result (section 6), not within B7. A run of the record with ``--record``
+was added after the run. B7's routed netlist and DEF are byte for byte
+B6's, whose netlist the equivalence tool proved equal to the patched RTL
+(section 6), so that proof covers B7, although it did not run within B7. A run of the record with ``--record``
 followed B7, so that the next whole run of B0 can be compared.
