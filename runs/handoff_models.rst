@@ -101,3 +101,20 @@ Not checked
   try was stopped when the machine ran out of memory in the functional
   constraints session, and the second ran through.
 * The session that moved ``scan_out[7]`` is not part of the repository.
+
+Release 1.0 views
+=================
+
+``make handoff THREADS=4`` then ran in the build folder of R17 and B7 at
+5561219, after both whole sign-off runs. It built and read back the views
+of both revisions, and each hand-off check passed.
+
+::
+
+  model-SS         pass model against flat timing -35.4 to -9.1 ps in 1136 figures, limit 40 ps either way
+  model-TT         pass model against flat timing -26.9 to -6.4 ps in 1136 figures, limit 40 ps either way
+  model-FF         pass model against flat timing -22.6 to -4.9 ps in 1136 figures, limit 40 ps either way
+  HANDOFF CHECK PASS
+
+B0's check gave the same figures except ``model-FF``, at -22.7 to -4.9 ps.
+The models still hold no derate, as above.
