@@ -380,5 +380,10 @@ B0's six own checks all passed after the sign-off command.
 The own check list of 5561219 did not yet hold ``b0-equivalence``, which
 was added after the run. B7's routed netlist and DEF are byte for byte
 B6's, whose netlist the equivalence tool proved equal to the patched RTL
-(section 6), so that proof covers B7, although it did not run within B7. A run of the record with ``--record``
-followed B7, so that the next whole run of B0 can be compared.
+(section 6), so that proof covers B7, although it did not run within B7. A run with ``--record`` on the checks
+that give the main figures was started after B7. Its bench, size,
+placement, slack (45 of 45), power, exceptions and constrained checks
+passed with B7's figures, but its routing check had not ended when this
+record was written, so ``runs/signoff.csv`` still holds no row for B0 and
+the next whole run of B0 will fail its record check until one is
+committed.
