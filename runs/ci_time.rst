@@ -217,3 +217,15 @@ checks ran beside it. It passed in 571 s (9.5 minutes). A first try of the
 same clone, started while B0's whole sign-off held most of the memory, lost
 its bench and equivalence steps to the kernel's out-of-memory killer and
 failed. It is not a fault of the checks.
+
+C7 is the landing CI of a8f6ec4, which failed after 413 s. Its early
+sign-off stopped at the constraints and exceptions checks, where the timing
+tool exited with status 1 and wrote no output. The steps that had ended before it
+passed (flow to detailed placement, placement checks, equivalence proven). The machine's disk then had 3.1 GB free, with old build folders of
+earlier trials on it, so the timing tool most likely could not write its
+files. The folders were removed, leaving 81 GB free, and CI was run again on
+a clean clone of the same commit, beside B0's record run. It passed in 645 s
+(10.7 minutes): flow to detailed placement 140 s, equivalence proven at
+244 s, early sign-off, clock gate check and bench with mutants and coverage
+ended at 645 s. The cause of the first failure was not proven, since its
+log ends at the tool's exit status.
