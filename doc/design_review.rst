@@ -99,8 +99,9 @@ The table lists every finding. Run names are the testbench's runs (its
      - Signals routed on M1 cannot be changed by a respin that changes only V1
        and above.
      - Signals route on M2 to M7.
-     - floorplan check in CI (routing layers), and the routed-layout check
-       (no M1 signal wire in run R09); the B0 frozen check is not built yet
+     - floorplan check in CI (routing layers), the routed-layout check
+       (no M1 signal wire in run R09), and B0's frozen check with M1 held and
+       the M1 mask check ``b0-frozen-m1``
    * - R-11
      - medium
      - The 80 ps skew target does not keep port registers within sign-off's

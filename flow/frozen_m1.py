@@ -78,6 +78,8 @@ def read_def(path):
     section = None
     units = 1000.0
     instance = None
+    net = None
+    by_net = defaultdict(set)
     for line in open(path):
         if line.startswith("UNITS DISTANCE MICRONS"):
             units = float(line.split()[3])
@@ -96,6 +98,9 @@ def read_def(path):
             if match and instance:
                 places[instance] += [int(match.group(1)) / units, int(match.group(2)) / units, match.group(3)]
         elif section == "nets":
+            head = re.match(r"\s*-\s+(\S+)", line)
+            if head:
+                net = head.group(1)
             match = re.search(r"(?:ROUTED|NEW)\s+(\S+)\s+(.*)", line)
             if not match:
                 continue
@@ -106,6 +111,7 @@ def read_def(path):
                 if token.group(3):
                     if token.group(3) in via_m1 and last:
                         vias.add((token.group(3), last))
+                        by_net[net].add((token.group(3), last))
                     continue
                 x = last[0] if token.group(1) == "*" else int(token.group(1))
                 y = last[1] if token.group(2) == "*" else int(token.group(2))
@@ -114,11 +120,11 @@ def read_def(path):
             if layer == "M1" and len(points) > 1:
                 for a, b in zip(points, points[1:]):
                     wires.add((min(a, b), max(a, b)))
-    return vias, wires, places, units
+    return vias, wires, places, units, by_net
 
 
-start_vias, start_wires, _, units = read_def(start_def)
-final_vias, final_wires, places, _ = read_def(final_def)
+start_vias, start_wires, _, units, start_nets = read_def(start_def)
+final_vias, final_wires, places, _, final_nets = read_def(final_def)
 
 # ------------------------------------------------------------------ pin shapes
 
@@ -176,11 +182,18 @@ for kind, changes in (("added", added), ("removed", removed)):
 
 wire_changes = len(final_wires ^ start_wires)
 
+# nets whose V1 vias differ, for the frozen check's list of excepted nets
+changed_nets = sorted(net for net in set(start_nets) | set(final_nets)
+                      if start_nets.get(net, set()) != final_nets.get(net, set()))
+
 print(f"frozen_m1: V1 vias with an M1 enclosure: {len(start_vias)} before, {len(final_vias)} after, "
       f"{len(added)} added, {len(removed)} removed")
 print(f"frozen_m1: vias whose M1 enclosure leaves its pin's M1: {len(outside)}")
 for line in outside[:20]:
     print(f"  {line}")
+print(f"frozen_m1: nets with a V1 via added or removed: {len(changed_nets)}")
+for net in changed_nets:
+    print(f"  {net}")
 print(f"frozen_m1: M1 wire segments: {len(start_wires)} before, {len(final_wires)} after, {wire_changes} changed")
 
 if outside or wire_changes or not start_vias:

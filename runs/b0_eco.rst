@@ -387,3 +387,44 @@ passed with B7's figures, but its routing check had not ended when this
 record was written, so ``runs/signoff.csv`` still holds no row for B0 and
 the next whole run of B0 will fail its record check until one is
 committed.
+
+8 Frozen M1 with the rewired nets excepted
+==========================================
+
+Section 4 left a choice for the frozen ``layer/M1`` item: an ``except``
+for the rewired nets, or M1 left out of ``layers``. Until now the item
+stood in ``signoff/pending`` as a fault of the command. It is now settled
+in the configuration, with M1 kept among the frozen layers. The sign-off
+command counts the M1 enclosure of every V1 via that the respin adds as an
+M1 change of its net, and its ``except`` list names the changes that a
+metal-only respin is allowed to make.
+
+``flow/frozen_m1.py`` now also lists the nets whose V1 vias differ between
+A0's and B0's routed DEF. On B7 over R17 it lists 45 nets, among them
+every ``eco_change1_*`` and ``eco_change2_*`` net, the tie nets of the
+spare clusters that gave up inputs, and the receiver and register nets
+that the changes tap. These are the configuration's ``frozen.except``, less
+``spare_60_13_scan``. A first run with all 45 (``signoff run
+signoff/ilkley_cip_b0.toml --only frozen``, on B7's views) failed for that
+one name alone, because sign-off found no change on it.
+
+::
+
+  FAIL  frozen       6 of 7 items passed, 292 s
+          fail listed: 1 frozen.except names that match no change: spare_60_13_scan
+          note: layer/M1: frozen.except allows 44 changes
+
+With the 44 that sign-off counts, the same run passed every item.
+
+::
+
+  PASS  frozen       7 of 7 items passed, 342 s
+          note: layer/M1: frozen.except allows 44 changes
+
+M1 on every other net stays under sign-off's check. On the 44 excepted
+nets, the own check ``b0-frozen-m1`` holds the M1 mask: each of the 102
+added and 83 removed V1 vias has its M1 enclosure inside its cell pin's M1,
+and no M1 wire changes. A rebuild that renames a net, or a change that
+touches another net, fails the frozen check, since an excepted name then
+matches nothing or the new net's via is counted. The ``tool:`` row of the
+frozen item has left ``signoff/pending``.
