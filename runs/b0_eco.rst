@@ -428,3 +428,26 @@ and no M1 wire changes. A rebuild that renames a net, or a change that
 touches another net, fails the frozen check, since an excepted name then
 matches nothing or the new net's via is counted. The ``tool:`` row of the
 frozen item has left ``signoff/pending``.
+
+9 Record of B0's figures
+========================
+
+The run with ``--record`` was started again on B7's views, from a checkout
+of a8f6ec4 (``signoff run signoff/ilkley_cip_b0.toml --record --only
+bench,size,placement,routing,power,slack,constrained,exceptions -j 8``), on
+an otherwise quiet machine. It passed every check that it ran and wrote
+B0's 14 figures into ``runs/signoff.csv``, which is the command's output and
+is committed as written. Its bench ran on the patched copy of the bench at
+that commit, which holds the long side extension case file.
+
+::
+
+  PASS  slack        45 of 45 items passed, 1646 s
+  PASS  power        4 of 4 items passed, 1757 s
+  PASS  exceptions   3 of 3 items passed, 4355 s
+  PASS  constrained  19 of 19 items passed, 4356 s
+  N/A   record       14 figures were written to runs/signoff.csv, not compared
+  figures: bench_ctu_cycles=5387 synth_cells=1.8034e+05 ... setup_slack_ns=0.023757 hold_slack_ns=0.008731 ...
+
+The run took 81 minutes, most of it in the constraints audit and the
+routing check's tiles, which waited for it.
