@@ -449,5 +449,5 @@ that commit, which holds the long side extension case file.
   N/A   record       14 figures were written to runs/signoff.csv, not compared
   figures: bench_ctu_cycles=5387 synth_cells=1.8034e+05 ... setup_slack_ns=0.023757 hold_slack_ns=0.008731 ...
 
-The run took 81 minutes, most of it in the constraints audit and the
+The run took 92 minutes, most of it in the constraints audit and the
 routing check's tiles, which waited for it.
