@@ -12,8 +12,12 @@ it as an obstruction on every layer below M8. The figures below that come
 from a run are from the A0 layout routed with the placement settings of
 commit 7c6bec3 (a routability aim of 0.8 and a placement region for the
 coefficient link's registers beside the west pins), and from
-``make handoff-a0`` on that layout. The block is not signed off, and its
-open items stand in ``signoff/pending``.
+``make handoff-a0`` on that layout. Release 1.0 (commit a2226a6) rebuilt
+the same A0 and B0 layouts, whose final DEFs equal those of the hand-off
+views byte for byte. A0 passed the sign-off command, and B0 passed every
+check but the record check, whose file then lacked one of B0's figures.
+The block is not signed off, and the specification's L2 bound, which is
+missed while the prediction core is busy, stands in ``signoff/pending``.
 
 Views
 =====
@@ -320,7 +324,9 @@ and views under ``build/b0``, as for A0. On the B0 layout built from commit
 a585635 (both changes) it passed every item. The models lie 35.4 ps to 9.1 ps
 (SS), 26.9 ps to 6.4 ps (TT) and 22.7 ps to 4.9 ps (FF) on the optimistic
 side of flat timing, for the missing derate as in A0, and no output's flat
-figure moved by more than 2.5 ps from A0's. This B0 layout is not signed off.
+figure moved by more than 2.5 ps from A0's. ``make handoff`` on B7
+(``runs/b0_eco.rst``), whose final DEF release 1.0 rebuilt byte for byte,
+gave the same figures.
 
 Neither change is approved for release. The table gives what each one
 waits for.

@@ -13,6 +13,7 @@ ilkley_cip,setup_slack_ns,0.045669
 ilkley_cip,synth_cells,180850
 ilkley_cip,timed_endpoints,193257
 ilkley_cip,wire_length_um,1.90831e+06
+ilkley_cip_b0,b0_logic_cells_added,-361
 ilkley_cip_b0,bench_ctu_cycles,5387
 ilkley_cip_b0,cell_area_um2,37049.3
 ilkley_cip_b0,core_area_um2,86479.9
