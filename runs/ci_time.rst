@@ -229,3 +229,9 @@ a clean clone of the same commit, beside B0's record run. It passed in 645 s
 244 s, early sign-off, clock gate check and bench with mutants and coverage
 ended at 645 s. The cause of the first failure was not proven, since its
 log ends at the tool's exit status.
+
+C8 ran on a clean clone of a2226a6, the release commit, after the release
+run had ended. It passed in 590 s (9.8 minutes). A first try of the same
+clone, started while B0's whole sign-off ran, ended without an equivalence
+verdict after the kernel's out-of-memory killer stopped one of the
+equivalence tool's processes, as in C4.
