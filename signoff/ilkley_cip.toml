@@ -151,3 +151,15 @@ needs   = ["build/views/6_final.v"]
 patch   = "tests/faults/xcheck_fabric_reset.patch"
 command = "make xcheck"
 says    = "hreadyout unknown"
+
+# The two gate faults are the surviving mutants that change a gated clock
+# and no output, so only the clock gate check can catch them.
+[[fault]]
+patch   = "tests/faults/gate_row_reset.patch"
+command = "make gate-check"
+says    = "did not pass the core edge"
+
+[[fault]]
+patch   = "tests/faults/gate_luma_open.patch"
+command = "make gate-check"
+says    = "the luma sequencer's clock ran"
