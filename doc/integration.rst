@@ -12,11 +12,10 @@ it as an obstruction on every layer below M8. The figures below that come
 from a run are from the A0 layout routed with the placement settings of
 commit 7c6bec3 (a routability aim of 0.8 and a placement region for the
 coefficient link's registers beside the west pins), and from
-``make handoff-a0`` on that layout. Release 1.0 (commit a2226a6) rebuilt
+``make handoff-a0`` on that layout. Release 1.0 (commit 45a032b) rebuilt
 the same A0 and B0 layouts, whose final DEFs equal those of the hand-off
-views byte for byte. A0 passed the sign-off command, and B0 passed every
-check but the record check, whose file then lacked one of B0's figures.
-The block is not signed off, and the specification's L2 bound, which is
+views byte for byte, and both passed the sign-off command in its release
+run. The block is not signed off, and the specification's L2 bound, which is
 missed while the prediction core is busy, stands in ``signoff/pending``.
 
 Views
@@ -326,7 +325,8 @@ a585635 (both changes) it passed every item. The models lie 35.4 ps to 9.1 ps
 side of flat timing, for the missing derate as in A0, and no output's flat
 figure moved by more than 2.5 ps from A0's. ``make handoff`` on B7
 (``runs/b0_eco.rst``), whose final DEF release 1.0 rebuilt byte for byte,
-gave the same figures.
+gave the same figures, as did ``make handoff`` in the build folder of the
+release run (``runs/release_1_0_rl2.rst``).
 
 Neither change is approved for release. The table gives what each one
 waits for.

@@ -117,4 +117,6 @@ of both revisions, and each hand-off check passed.
   HANDOFF CHECK PASS
 
 B0's check gave the same figures except ``model-FF``, at -22.7 to -4.9 ps.
-The models still hold no derate, as above.
+The models still hold no derate, as above. The same target in the build
+folder of the release run RL2 gave the same figures for both revisions
+(``release_1_0_rl2.rst``).

@@ -114,3 +114,7 @@ file. The command's release bars were not run, since ``signoff/pending``
 lists the L2 bound. ``make handoff`` was not run in RL1's build folder. The
 hand-off views of ``handoff_models.rst`` were built from R17's and B7's
 layouts, whose final DEFs RL1 rebuilt byte for byte.
+
+The release run RL2 (``release_1_0_rl2.rst``) then ran both whole sign-off
+runs again from a clean clone, with the completed record file. Both passed,
+and ``make handoff`` ran in its build folder.

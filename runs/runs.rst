@@ -31,6 +31,7 @@ R15    see below  GDS             -15.0      -0.0        9.6    271       0    2
 R16    02b12f4    GDS             42.0       0           9.4    2         0    216,765    37,049      signoff_r16.rst
 R17    11dcecf    GDS             42.0       0           9.4    2         0    216,765    37,049      signoff_r17.rst
 RL1    a2226a6    GDS             42.0       0           9.4    2         0    216,765    37,049      release_1_0.rst
+RL2    45a032b    GDS             42.0       0           9.4    2         0    216,765    37,049      release_1_0_rl2.rst
 =====  =========  ==============  =========  ==========  =====  ========  ===  =========  ==========  ===========================
 
 Cells are those of synthesis for R01 to R04 and R07, and of the routed
@@ -47,7 +48,8 @@ global routing, are in routing_congestion.rst. Sign-off read R16 at +45.7 ps of 
 of hold. R17 rebuilt R16's layout unchanged from a clean clone of 11dcecf,
 and its whole sign-off passed. RL1, the release run of 1.0, rebuilt the
 same A0 layout and B0 on it from a clean clone, and A0's whole sign-off
-passed. From R10 on, every gcell
+passed. RL2 rebuilt both again from a clean clone of 45a032b, and the
+whole sign-off of each revision passed. From R10 on, every gcell
 edge over the adjusted capacity still had free tracks, so no edge was over
 its real capacity.
 
