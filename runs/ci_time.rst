@@ -171,6 +171,28 @@ skew                               39.9        197.7
 worst clock slew                   71.9        445.7
 =================================  ==========  ==========
 
+Two faults were added after release 1.0 (a7436dd). They are the two
+mutants that survive the bench and change only a gated clock (``tb/plan.rst``,
+section Mutants), written as patches of the RTL, and the clock gate check
+must catch each. ``signoff run signoff/ilkley_cip.toml --only faults -j 8``
+in RL2's build folder at f5c0571 gave ``PASS faults 8 of 8 items passed,
+638 s``, with these failing lines:
+
+::
+
+  GATE ERROR at 2100: ilkley_cip_gates_tb.u_bench.dut.u_coef_rx.g_loop[0].u_coef_fifo.g_row[0].u_row.u_gate.u_icg did not pass the core edge at 1600 in the core reset
+  GATE ERROR at 7168100: the luma sequencer's clock ran at core cycle 7119 in a picture without CCLM, away from any luma request
+
+==========================  ====================  ==============================================
+Fault                       Check                 Bad input
+==========================  ====================  ==============================================
+``gate_row_reset``          clock gate check      ``tests/faults/gate_row_reset.patch`` drops
+                                                  the reset term of the coefficient FIFO rows'
+                                                  clock gates
+``gate_luma_open``          clock gate check      ``tests/faults/gate_luma_open.patch`` holds the
+                                                  luma sequencer's clock gate open
+==========================  ====================  ==============================================
+
 The pin fault exercises the pin-edge part of ``flow/check_floorplan.tcl``
 too, which the final-layout check runs in a session of its own. The
 final-layout check's other targets (utilization, outline, SLVT share,

@@ -125,4 +125,6 @@ The block is not signed off. The specification's L2 bound is missed while
 the prediction core is busy and stays in ``signoff/pending`` after three
 attempts, so the command's release bars (``signoff run --release``), which
 allow nothing open, were not run. The six mutants that survive are
-discussed in ``tb/plan.rst`` (section Mutants).
+discussed in ``tb/plan.rst`` (section Mutants). The two of them that only
+the clock gate check catches became planted faults after the release
+(``ci_time.rst``, section 2), so A0's next whole run plants eight faults.
