@@ -257,3 +257,8 @@ run had ended. It passed in 590 s (9.8 minutes). A first try of the same
 clone, started while B0's whole sign-off ran, ended without an equivalence
 verdict after the kernel's out-of-memory killer stopped one of the
 equivalence tool's processes, as in C4.
+
+C9 ran on a clean clone of 9319ec1, after the release run RL2 and its
+fault check had ended, with the machine otherwise idle. It passed in 544 s
+(9.1 minutes). The bench's mutant check still lists the six survivors of
+``tb/plan.rst`` (section Mutants) and passes sign-off's bars.
