@@ -7,14 +7,14 @@
 // and the core predicts one TB after another. A cross-component TB is
 // announced once every earlier TB of its plane is with the core.
 //
-// Cross-component TBs are announced in the merged chroma stream order (Cb k,
-// Cr k, Cb k+1), because the luma partition answers in request order and a
-// later TB's luma can wait behind an earlier TB's residual in the transform.
-// For the same reason such a TB enters the core only after every earlier TB
-// of the other plane: it holds the core until its luma arrives, and that luma
-// can wait behind their residuals. Its job therefore reaches the core in the
-// order of the announcements. The heads of the two planes are compared by
-// the count of TBs each has handed to the core.
+// Every TB enters the core in the merged chroma stream order (Cb k, Cr k,
+// Cb k+1), after every earlier TB of the other plane. A TB that entered ahead
+// of an earlier TB whose residual was still in the transform would hold the
+// core while its own group's ready is low, and the filter partition may keep
+// that ready low until the earlier TB arrives. Cross-component TBs are
+// announced in the same order, because the luma partition answers in request
+// order. The heads of the two planes are compared by the count of TBs each
+// has handed to the core.
 
 module pred_sched
   import ilkley_pkg::*;
@@ -172,7 +172,6 @@ module pred_sched
   // valid until the core takes it: nothing but the hand-off clears it.
   logic     eligible [2];
   logic     pick;
-  logic     pick_last;
   logic     offer_valid;
   logic     offer_plane;
   logic     job_move;
@@ -181,19 +180,15 @@ module pred_sched
 
   for (genvar p = 0; p < 2; p++) begin : g_eligible
     assign eligible[p] = head_ready[p]
+                       & behind[p]
                        & (~head_desc[p].has_residual | residual_waiting[p])
-                       & (~head_desc[p].is_cclm | (head_announced[p] & behind[p]))
+                       & (~head_desc[p].is_cclm | head_announced[p])
                        & (end_room | ~head_desc[p].unit_last);
     assign still_eligible[p] = eligible[p] & ~handoff[p];
   end
 
-  always_comb begin
-    if (still_eligible[0] && still_eligible[1]) begin
-      pick = ~pick_last;
-    end else begin
-      pick = still_eligible[1];
-    end
-  end
+  // one plane at a time is behind the other
+  assign pick = still_eligible[1];
 
   assign picked     = head_desc[offer_plane];
   assign job_valid  = offer_valid;
@@ -218,13 +213,9 @@ module pred_sched
     if (!rst_n) begin
       offer_valid <= 1'b0;
       offer_plane <= 1'b0;
-      pick_last   <= 1'b1;
     end else if (!offer_valid || job_ready) begin
       offer_valid <= still_eligible[0] | still_eligible[1];
       offer_plane <= pick;
-      if (still_eligible[0] | still_eligible[1]) begin
-        pick_last <= pick;
-      end
     end
   end
 
