@@ -259,7 +259,8 @@ proc measure_scene {mode corner result_file} {
 proc measure_all {} {
   global clock_name corners
 
-  # The specification's targets at SS. The mean insertion may lie 25 ps
+  # The specification's targets. Insertion and skew are judged at SS, port
+  # registers and clock slew in every scene. The mean insertion may lie 25 ps
   # either side of its target, the margin that port registers keep around
   # the mean.
   set modes        [setting CLOCK_MODES {func shift}]
@@ -315,9 +316,11 @@ proc measure_all {} {
         lappend misses "$scene: no register found on $clock_name"
         continue
       }
-      if {abs($port_spread) > $port_target} {
-        lappend lines "       $mode $corner: port register $port_worst lies [format %+.1f $port_spread] ps from the mean,\
-          over the $port_target ps target"
+      if {$port_count == 0} {
+        lappend misses "$scene: no register found on a port path"
+      } elseif {abs($port_spread) > $port_target} {
+        lappend misses [format "%s: port register %s lies %+.1f ps from the mean, over the %s ps target" \
+          $scene $port_worst $port_spread $port_target]
       }
       if {$corner eq "SS"} {
         set mean [dict get $registers mean]
@@ -335,8 +338,8 @@ proc measure_all {} {
     }
   }
   lappend lines ""
-  lappend lines "Targets at SS: mean insertion $insertion +/- $tolerance ps, skew $skew_target ps, port registers\
-    within $port_target ps of the mean (reported only); clock slew under the constraints' limit in every scene."
+  lappend lines "Targets at SS: mean insertion $insertion +/- $tolerance ps, skew $skew_target ps. In every scene:\
+    port registers within $port_target ps of the mean, clock slew under the constraints' limit."
   foreach miss $misses {
     lappend lines "MISS $miss"
   }
