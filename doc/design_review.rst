@@ -152,5 +152,8 @@ The table lists every finding. Run names are the testbench's runs (its
        is stalled in one TB and Cb has moved to the next.
      - Each lane group has its own position and last sideband, held with its
        beat.
-     - ``random`` runs with independent back-pressure on the two groups;
-       the groups still share the prediction core (open item)
+     - ``random`` runs with independent back-pressure on the two groups, and
+       the ``latency`` run's lane group cases, which hold each ready low in
+       mid-TB and check how far the other group goes. The groups share the
+       prediction core and are not independent, which stays open as
+       ``lane_groups`` in ``signoff/pending``.

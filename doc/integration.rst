@@ -159,7 +159,7 @@ The clock periods are 1,000 ps (``core_clk``) and 2,500 ps (``fabric_clk``),
 with a setup uncertainty of 30 ps and 75 ps and a hold uncertainty of 8 ps
 on both. Each input is driven by a ``BUFx4_ASAP7_75t_R``, and each output
 sees 5 fF, or 10 fF on the ``chroma_*`` outputs. The timing models allow
-every output at most 15 fF, its own capacitance included (section 7). Cells
+every output at most 15 fF, its own capacitance included (section 8). Cells
 and wires are derated by 5% early and late, the SRAMs by 10%.
 
 In functional mode ``core_rst_n`` is asynchronous, and the block bounds its
@@ -167,6 +167,34 @@ path from the pin to every register to 1,000 ps. In shift mode it takes 20%
 of the period like the other inputs. The path from ``fabric_rst_n`` to the
 synchronizer on the core side is bounded to that port's budget plus one core
 period, 2,125 ps. Hold does not apply to either reset.
+
+Chroma lane groups
+==================
+
+The Cb and Cr lane groups of ``chroma_*`` are not independent, against the
+plan, which made them so. Both planes are predicted on one core, one TB at a
+time, in the merged stream order (Cb TB k, Cr TB k, Cb TB k+1), and a TB
+whose group is not ready holds the core. This stays an open item
+(``lane_groups`` in ``signoff/pending``).
+
+While the filter partition holds one group's ready low in the middle of a
+TB, the other group sends every TB that comes before that TB in the merged
+order and may then stop until the ready rises. The table gives how far the
+other group goes at least, for ordinary, joint Cb-Cr and ACT units alike.
+
+=====================  ================================
+Ready held low         The other group sends at least
+=====================  ================================
+Cb, in TB k            Cr TBs up to k-1
+Cr, in TB k            Cb TBs up to k
+=====================  ================================
+
+The filter partition must therefore never hold one group's ready low while
+it waits for a TB of the other group that comes later in the merged order,
+since that wait never ends. It may hold a ready low while it waits for an
+earlier TB of the other group, and it may lower either ready at any time.
+The interface specification (section Reconstructed chroma) gives the
+complete rule.
 
 Scan
 ====

@@ -231,11 +231,13 @@ their CCLM TBs in the merged stream order (Cb k, Cr k, Cb k+1), and a TB that
 is not CCLM passes its turn. A CCLM TB is announced only after every earlier
 64x64 unit has ended, and its luma above the unit is read only after every
 bottom row requested before it has been written, whatever order the units of
-a 128x128 CTU take. A CCLM job enters the prediction core only after every
-earlier TB of the other plane has been handed to the core, so that it never
-holds the core while an earlier TB of the other plane waits for its
-residual. A CCLM TB then waits only for TBs earlier in the merged order and
-for luma of earlier units, and none of those waits for a later TB.
+a 128x128 CTU take. Every job, CCLM or not, enters the prediction core only
+after every earlier TB of the other plane has been handed to the core, so
+the core predicts TBs in the merged stream order. A TB therefore never holds
+the core, while its residual or luma or its own group's ready is awaited,
+ahead of an earlier TB of the other plane. A TB waits only for TBs earlier
+in the merged order and for luma of earlier units, and none of those waits
+for a later TB.
 
 Throughput and latency
 ======================
