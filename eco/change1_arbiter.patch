@@ -117,10 +117,10 @@ index 236ea79..07a7fce 100644
    input  logic [2:0][63:0]      coef_data,
 @@ -33,18 +34,26 @@ module itx_arb
    // Priority starts at the loop after the one granted last. An ACT unit
-   // counts as one luma grant.
+   // counts as one luma grant. The grant stays a net for the respin to cut.
    logic [2:0] request;
 +  logic [2:0] round_robin;
-   logic [2:0] grant;
+   (* keep *) logic [2:0] grant;
  
    assign request = head_valid & eligible;
  

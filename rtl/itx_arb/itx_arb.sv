@@ -31,9 +31,9 @@ module itx_arb
 
   // --------------------------------------------------------------- round robin
   // Priority starts at the loop after the one granted last. An ACT unit
-  // counts as one luma grant.
+  // counts as one luma grant. The grant stays a net for the respin to cut.
   logic [2:0] request;
-  logic [2:0] grant;
+  (* keep *) logic [2:0] grant;
 
   assign request = head_valid & eligible;
 
