@@ -272,9 +272,15 @@ stops at its maximum, one cycle after the stall. A write to a stall counter sets
 ``UNITS`` counts the 64x64 units whose last chroma beat has moved, modulo
 2^32.
 
-``LAST_TB`` holds the last accepted header's ``comp`` (bits 1:0),
-``log2w_m2`` (4:2), ``log2h_m2`` (7:5), ``cu_log2w_m2`` (10:8),
-``cu_log2h_m2`` (13:11) and ``tree`` (15:14). Its other bits read zero.
+The receiver accepts a header when it moves it from its link register into
+its loop's FIFOs. This happens one core cycle after the header's handshake
+on ``coef_*`` at the earliest, and later while an earlier beat waits for
+room, while the TB needs the transform and its loop's job FIFO is full, or,
+for a chroma TB, while its header stream is full. ``LAST_TB`` holds the last
+accepted header's ``comp`` (bits 1:0), ``log2w_m2`` (4:2), ``log2h_m2``
+(7:5), ``cu_log2w_m2`` (10:8), ``cu_log2h_m2`` (13:11) and ``tree``
+(15:14). Its other bits read zero. It reads zero after a core reset until a
+header is accepted.
 
 ``STATUS`` holds 32 write-one-to-clear bits. In revision A0 every bit is
 reserved, reads zero and ignores writes. Revision B0 gives bit 0 a function,
@@ -290,10 +296,9 @@ Bit    Name             Reset  Set when
 =====  ===============  =====  ==============================================
 
 A dual tree starts below the 64x64 split, so such a header is not
-conformant. The block still processes its TB as any other. A header is
-accepted when ``LAST_TB`` takes it, and ``TREE_SIZE`` is set one core cycle
-later. A transfer that starts after a read of ``LAST_TB`` has returned the
-header therefore sees the bit set. The bit stays set until a write of 1 to
+conformant. The block still processes its TB as any other. ``TREE_SIZE`` is
+set one core cycle after the header is accepted. A transfer that starts after
+a read of ``LAST_TB`` has returned the header therefore sees the bit set. The bit stays set until a write of 1 to
 bit 0 is performed in the core domain. A write of 0 to bit 0 leaves it as it
 is. When a set and a clearing write meet in one core cycle, the set wins and
 the bit reads 1 afterwards, so that no header is missed.
@@ -344,7 +349,7 @@ transfer in either phase of its handshake.
 
 A core reset alone empties every FIFO, pipeline and loop, clears the line
 memory's validity (the SRAM contents are not cleared), the stall counters,
-``UNITS``, ``STATUS``, ``PIC_SIZE`` and ``CONFIG``, and forces every core
+``UNITS``, ``LAST_TB``, ``STATUS``, ``PIC_SIZE`` and ``CONFIG``, and forces every core
 ready and valid output low from its assertion until the first cycle after its
 release. A pending AHB transfer to a core register ends with ERROR.
 
