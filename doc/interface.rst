@@ -269,8 +269,9 @@ samples, as the standard requires of a picture's size (Versatile Video
 Coding, sequence parameter set semantics). A stall counter counts the cycles in which its
 loop has a TB waiting for the transform that the arbiter does not grant, and
 stops at its maximum, one cycle after the stall. A write to a stall counter sets it to the written value.
-``UNITS`` counts the 64x64 units whose last chroma beat has moved, modulo
-2^32.
+``UNITS`` counts the 64x64 units whose last Cb beat and last Cr beat have
+both moved, modulo 2^32. A unit is counted two core cycles after the later of
+these two beats.
 
 The receiver accepts a header when it moves it from its link register into
 its loop's FIFOs. This happens one core cycle after the header's handshake
@@ -281,6 +282,11 @@ accepted header's ``comp`` (bits 1:0), ``log2w_m2`` (4:2), ``log2h_m2``
 (7:5), ``cu_log2w_m2`` (10:8), ``cu_log2h_m2`` (13:11) and ``tree``
 (15:14). Its other bits read zero. It reads zero after a core reset until a
 header is accepted.
+
+A write to ``ID`` changes nothing and ends with OKAY and no wait state. A
+write to ``UNITS`` or ``LAST_TB`` changes nothing and ends as any other
+transfer to a core register does, with OKAY after 4 to 8 wait states outside
+a core reset.
 
 ``STATUS`` holds 32 write-one-to-clear bits. In revision A0 every bit is
 reserved, reads zero and ignores writes. Revision B0 gives bit 0 a function,
