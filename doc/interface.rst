@@ -355,9 +355,15 @@ transfer in either phase of its handshake.
 
 A core reset alone empties every FIFO, pipeline and loop, clears the line
 memory's validity (the SRAM contents are not cleared), the stall counters,
-``UNITS``, ``LAST_TB``, ``STATUS``, ``PIC_SIZE`` and ``CONFIG``, and forces every core
-ready and valid output low from its assertion until the first cycle after its
-release. A pending AHB transfer to a core register ends with ERROR.
+``UNITS``, ``LAST_TB``, ``STATUS``, ``PIC_SIZE`` and ``CONFIG``, and forces
+every core ready and valid output low from its asynchronous assertion until
+the first cycle after its release. A pending AHB transfer to a core register
+ends with ERROR.
+
+The neighbours on the core ports are reset by the same ``core_rst_n``. A core
+reset ends every transfer in progress on those ports, so that no TB, residual
+or rectangle that has not moved whole is continued after the release. The
+luma partition drops every request that it accepted before the reset.
 
 A fabric reset alone returns the AHB slave to idle and raises ``hreadyout``.
 A core-side access that has started completes in the core domain, and its
