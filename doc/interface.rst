@@ -167,22 +167,29 @@ samples in raster order, packed four per beat across row ends, so that a
 rectangle takes ``width * height / 4`` beats. Every requested rectangle has
 ``width * height`` divisible by four.
 
-At each 64x64 unit's end the block also requests the unit's bottom luma row
-(64 samples), which it keeps in its luma line memory for cross-component TBs
-below. A request for luma above the current unit is never sent to the luma
-partition.
+A 64x64 unit ends when the block has reconstructed its last Cb and Cr
+samples. At the end of every unit, also one with no unit below it, the block
+requests the unit's bottom luma row inside the picture: its last row in the
+picture, as wide as the unit's part of the picture. It keeps that row in its
+luma line memory for cross-component TBs below. A request for luma above the
+current unit is never sent to the luma partition.
 
-The luma partition is assumed to behave as follows, and the testbench's luma
-model keeps to it.
+The luma partition is assumed to behave as follows. The throughput figure of
+the Ilkley-CIP specification (Throughput and latency) rests on it, and the
+testbench's luma model keeps to it except in tests that apply back-pressure.
 
-* It accepts a request in any cycle in which its request queue has room, and
-  holds at most four requests.
+* It holds up to four requests, each from its acceptance until one cycle
+  after its last beat has moved, and accepts a request in any cycle in which
+  it holds fewer than four.
 * It answers a request once every sample of the rectangle is reconstructed,
   with the first beat at most 8 cycles later, and one beat per cycle
   thereafter while ``luma_rec_ready`` is high.
 * In a single tree CU, the luma TB is reconstructed at most 8 cycles after
-  its last residual beat has moved on ``luma_res``. In a dual tree, all luma of
-  a 64x64 unit is reconstructed before its first chroma TB is requested.
+  its last residual beat has moved on ``luma_res``. A luma TB that is not
+  sent is reconstructed at most 8 cycles after the luma TB before it in
+  stream order, and the first of a picture at most 8 cycles after the
+  picture's first header has moved on the link. In a dual tree, all luma of a
+  64x64 unit is reconstructed before its first chroma TB is requested.
 * It keeps the samples of the current 64x64 unit and the columns to its left
   up to 64 samples deep over the full CTU height.
 * It accepts residual beats at one per cycle.
