@@ -171,8 +171,17 @@ A 64x64 unit ends when the block has reconstructed its last Cb and Cr
 samples. At the end of every unit, also one with no unit below it, the block
 requests the unit's bottom luma row inside the picture: its last row in the
 picture, as wide as the unit's part of the picture. It keeps that row in its
-luma line memory for cross-component TBs below. A request for luma above the
-current unit is never sent to the luma partition.
+luma line memory for cross-component TBs below. The bottom rows are
+requested in the decoding order of the units, and no other request of one
+row lies on the last row of a unit in the picture.
+
+The current unit is the oldest 64x64 unit whose bottom-row request the luma
+partition has not yet accepted. A cross-component TB's requests follow the
+bottom-row requests of every earlier unit and come before its own unit ends.
+Every request but a bottom-row request therefore covers only samples
+of the current unit and of the luma column just left of it, from the unit's
+top row to the bottom of its CTU. A request for luma above the current unit
+is never sent to the luma partition.
 
 The luma partition is assumed to behave as follows. The throughput figure of
 the Ilkley-CIP specification (Throughput and latency) rests on it, and the
@@ -190,9 +199,26 @@ testbench's luma model keeps to it except in tests that apply back-pressure.
   stream order, and the first of a picture at most 8 cycles after the
   picture's first header has moved on the link. In a dual tree, all luma of a
   64x64 unit is reconstructed before its first chroma TB is requested.
-* It keeps the samples of the current 64x64 unit and the columns to its left
-  up to 64 samples deep over the full CTU height.
+* It keeps the samples of the current unit and of every later unit that it
+  has reconstructed, and for each of these units the luma column just left of
+  it, from the unit's top row to the bottom of its CTU.
 * It accepts residual beats at one per cycle.
+
+The block bounds how far ahead of the current unit that luma reaches only
+through the luma TBs that it sends. A sent luma TB is accepted after every
+chroma TB before it. Of the units from the current unit to the one before
+that TB's, at most 8 have ended without their bottom-row request accepted (queue of ended
+units 4, unit end FIFO 2, request port 2), and each of the others still has
+an accepted chroma TB that is not yet reconstructed in a plane that has not
+finished the oldest of them, of which the block holds at most 17 per plane
+(header stream 9, prediction intake 5, reference sets 2, prediction 1).
+Every luma TB whose residual has left on ``luma_res`` therefore lies at most
+25 units after the current unit in decoding order. The block sets no bound
+for luma TBs that are not sent. A luma partition that reconstructs no luma
+more than 25 units after the current unit keeps at most 26 units and their
+left columns. For a luma TB that is not sent and lies further ahead, the
+8-cycle bound then counts from the time that its unit comes within 25 units
+of the current unit.
 
 Luma residual
 =============
