@@ -206,19 +206,19 @@ testbench's luma model keeps to it except in tests that apply back-pressure.
 
 The block bounds how far ahead of the current unit that luma reaches only
 through the luma TBs that it sends. A sent luma TB is accepted after every
-chroma TB before it. Of the units from the current unit to the one before
-that TB's, at most 8 have ended without their bottom-row request accepted (queue of ended
-units 4, unit end FIFO 2, request port 2), and each of the others still has
-an accepted chroma TB that is not yet reconstructed in a plane that has not
-finished the oldest of them, of which the block holds at most 17 per plane
-(header stream 9, prediction intake 5, reference sets 2, prediction 1).
-Every luma TB whose residual has left on ``luma_res`` therefore lies at most
-25 units after the current unit in decoding order. The block sets no bound
-for luma TBs that are not sent. A luma partition that reconstructs no luma
-more than 25 units after the current unit keeps at most 26 units and their
-left columns. For a luma TB that is not sent and lies further ahead, the
-8-cycle bound then counts from the time that its unit comes within 25 units
-of the current unit.
+chroma TB before it. Of the units from the current unit to the one before that
+TB's, at most 8 have ended without their bottom-row request accepted (queue of
+ended units 4, unit end FIFO 2, request port 2), and each of the others still
+has an accepted chroma TB that is not yet reconstructed in a plane that has
+not finished the oldest of them, of which the block holds at most 17 per plane
+(header stream 9, prediction intake 5, reference sets 2, prediction 1). Every
+luma TB whose residual has left on ``luma_res`` therefore lies at most 25
+units after the current unit in decoding order. The block sets no bound for
+luma TBs that are not sent. A luma partition that reconstructs no luma more
+than 25 units after the current unit keeps at most 26 units and their left
+columns. For a luma TB that is not sent and lies further ahead, the 8-cycle
+bound then counts from the time that its unit comes within 25 units of the
+current unit.
 
 Luma residual
 =============
