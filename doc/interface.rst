@@ -178,10 +178,10 @@ row lies on the last row of a unit in the picture.
 The current unit is the oldest 64x64 unit whose bottom-row request the luma
 partition has not yet accepted. A cross-component TB's requests follow the
 bottom-row requests of every earlier unit and come before its own unit ends.
-Every request but a bottom-row request therefore covers only samples
-of the current unit and of the luma column just left of it, from the unit's
-top row to the bottom of its CTU. A request for luma above the current unit
-is never sent to the luma partition.
+Every request but a bottom-row request therefore covers only samples of the
+current unit and of the luma column just left of it, from the unit's top row
+to the bottom of its CTU. A request for luma above the current unit is never
+sent to the luma partition.
 
 The luma partition is assumed to behave as follows. The throughput figure of
 the Ilkley-CIP specification (Throughput and latency) rests on it, and the
@@ -204,21 +204,21 @@ testbench's luma model keeps to it except in tests that apply back-pressure.
   it, from the unit's top row to the bottom of its CTU.
 * It accepts residual beats at one per cycle.
 
-The block bounds how far ahead of the current unit that luma reaches only
-through the luma TBs that it sends. A sent luma TB is accepted after every
-chroma TB before it. Of the units from the current unit to the one before that
-TB's, at most 8 have ended without their bottom-row request accepted (queue of
-ended units 4, unit end FIFO 2, request port 2), and each of the others still
-has an accepted chroma TB that is not yet reconstructed in a plane that has
-not finished the oldest of them, of which the block holds at most 17 per plane
-(header stream 9, prediction intake 5, reference sets 2, prediction 1). Every
-luma TB whose residual has left on ``luma_res`` therefore lies at most 25
-units after the current unit in decoding order. The block sets no bound for
-luma TBs that are not sent. A luma partition that reconstructs no luma more
-than 25 units after the current unit keeps at most 26 units and their left
-columns. For a luma TB that is not sent and lies further ahead, the 8-cycle
-bound then counts from the time that its unit comes within 25 units of the
-current unit.
+The block bounds how far ahead of the current unit the luma partition
+reconstructs only through the luma TBs that it sends. A sent luma TB is
+accepted after every chroma TB before it. Of the units from the current unit
+to the one before that TB's, at most 8 have ended without their bottom-row
+request accepted (queue of ended units 4, unit end FIFO 2, request port 2),
+and each of the others still has an accepted chroma TB that is not yet
+reconstructed in a plane that has not finished the oldest of them, of which
+the block holds at most 17 per plane (header stream 9, prediction intake 5,
+reference sets 2, prediction 1). Every luma TB whose residual has left on
+``luma_res`` therefore lies at most 25 units after the current unit in
+decoding order. The block sets no bound for luma TBs that are not sent. A luma
+partition that reconstructs no luma more than 25 units after the current unit
+keeps at most 26 units and their left columns. For a luma TB that is not sent
+and lies further ahead, the 8-cycle bound then counts from the time that its
+unit comes within 25 units of the current unit.
 
 Luma residual
 =============
@@ -334,13 +334,14 @@ Bit    Name             Reset  Set when
 31:1   reserved         0      never
 =====  ===============  =====  ==============================================
 
-A dual tree starts below the 64x64 split, so such a header is not
-conformant. The block still processes its TB as any other. ``TREE_SIZE`` is
-set one core cycle after the header is accepted. A transfer that starts after
-a read of ``LAST_TB`` has returned the header therefore sees the bit set. The bit stays set until a write of 1 to
-bit 0 is performed in the core domain. A write of 0 to bit 0 leaves it as it
-is. When a set and a clearing write meet in one core cycle, the set wins and
-the bit reads 1 afterwards, so that no header is missed.
+A dual tree starts below the 64x64 split, so such a header is not conformant.
+The block still processes its TB as any other. ``TREE_SIZE`` is set one core
+cycle after the header is accepted. A transfer that starts after a read of
+``LAST_TB`` has returned the header therefore sees the bit set. The bit stays
+set until a write of 1 to bit 0 is performed in the core domain. A write of 0
+to bit 0 leaves it as it is. When a set and a clearing write meet in one core
+cycle, the set wins and the bit reads 1 afterwards, so that no header is
+missed.
 
 A core reset clears ``TREE_SIZE``, also when the header was accepted in the
 last cycle before the reset. A fabric reset leaves it as it is. A clearing
