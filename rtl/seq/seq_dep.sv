@@ -39,7 +39,8 @@ module seq_dep
 
   assign header_joint = (header.joint_mode != 2'd0);
 
-  logic [2:1] luma_clear;
+  // luma_clear stays a net for the respin's grant change to read
+  (* keep *) logic [2:1] luma_clear;
   logic [2:1] other_clear;
 
   for (genvar c = 1; c < 3; c++) begin : g_chroma
