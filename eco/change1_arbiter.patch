@@ -115,7 +115,7 @@ index 236ea79..07a7fce 100644
    output logic [2:0]            head_pop,
    input  logic [2:0]            coef_valid,
    input  logic [2:0][63:0]      coef_data,
-@@ -33,18 +34,26 @@ module itx_arb
+@@ -33,20 +34,25 @@ module itx_arb
    // Priority starts at the loop after the one granted last. An ACT unit
    // counts as one luma grant. The grant stays a net for the respin to cut.
    logic [2:0] request;
@@ -124,17 +124,15 @@ index 236ea79..07a7fce 100644
  
    assign request = head_valid & eligible;
  
-+  // Bit 1 of last_grant is tested first, since A0's gates, which B0 keeps,
-+  // give its order where bits 0 and 1 are both set. Reset and every load
-+  // leave one bit set, so the order is never seen.
+   // A plain priority case, so that every value of last_grant has one
+   // grant in the gates and the respin's change can be proved on them.
    always_comb begin
--    unique case (1'b1)
+     case (1'b1)
 -      last_grant[0]: grant = request[1] ? 3'b010 : request[2] ? 3'b100 : request[0] ? 3'b001 : 3'b000;
 -      last_grant[1]: grant = request[2] ? 3'b100 : request[0] ? 3'b001 : request[1] ? 3'b010 : 3'b000;
 -      default:       grant = request[0] ? 3'b001 : request[1] ? 3'b010 : request[2] ? 3'b100 : 3'b000;
-+    case (1'b1)
-+      last_grant[1]: round_robin = request[2] ? 3'b100 : request[0] ? 3'b001 : request[1] ? 3'b010 : 3'b000;
 +      last_grant[0]: round_robin = request[1] ? 3'b010 : request[2] ? 3'b100 : request[0] ? 3'b001 : 3'b000;
++      last_grant[1]: round_robin = request[2] ? 3'b100 : request[0] ? 3'b001 : request[1] ? 3'b010 : 3'b000;
 +      default:       round_robin = request[0] ? 3'b001 : request[1] ? 3'b010 : request[2] ? 3'b100 : 3'b000;
      endcase
    end

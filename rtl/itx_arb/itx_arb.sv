@@ -37,8 +37,10 @@ module itx_arb
 
   assign request = head_valid & eligible;
 
+  // A plain priority case, so that every value of last_grant has one
+  // grant in the gates and the respin's change can be proved on them.
   always_comb begin
-    unique case (1'b1)
+    case (1'b1)
       last_grant[0]: grant = request[1] ? 3'b010 : request[2] ? 3'b100 : request[0] ? 3'b001 : 3'b000;
       last_grant[1]: grant = request[2] ? 3'b100 : request[0] ? 3'b001 : request[1] ? 3'b010 : 3'b000;
       default:       grant = request[0] ? 3'b001 : request[1] ? 3'b010 : request[2] ? 3'b100 : 3'b000;
