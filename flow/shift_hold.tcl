@@ -25,6 +25,13 @@ set_dont_use $::env(DONT_USE_CELLS)
 # came 60 ps before its budget.
 set_input_delay {*}[at_mean_arrival core_clk] -min -60 [get_ports core_rst_n]
 
+# The synchronizer's clear pins get a net of their own, so that the delay
+# that their removal check needs here stays off the raw reset's path through
+# the bypass to the gated ready and valid outputs, which has 480 ps in
+# functional mode.
+insert_buffer -load_pins [get_pins {u_core_reset.stage*/RESETN}] -buffer_cell BUFx2_ASAP7_75t_R \
+  -buffer_name reset_sync_clear -net_name reset_sync_clear
+
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
