@@ -177,6 +177,11 @@ package ilkley_tb_pkg;
     int ctu128;
     string name;
 
+    // chroma ready held low from a beat of a TB, as a case file asks
+    int hold_plane;
+    int hold_block;
+    int hold_beats;
+
     tb_block blocks[$];
     tb_block luma_blocks[$];
     tb_block decode_order[$];
@@ -196,6 +201,9 @@ package ilkley_tb_pkg;
       luma               = new[width * height];
       luma_owner         = new[(width / 4) * (height / 4)];
       luma_reconstructed = -1;
+      hold_plane         = NONE;
+      hold_block         = NONE;
+      hold_beats         = 0;
       foreach (luma_owner[i]) begin
         luma_owner[i] = NONE;
       end
@@ -409,6 +417,8 @@ package ilkley_tb_pkg;
     int p_reserved;
     int act_count;
     int coef_style;
+    bit dc_given;
+    int dc_value;
 
     function new(longint unsigned seed);
       rng        = new(seed);
@@ -422,6 +432,8 @@ package ilkley_tb_pkg;
       p_reserved = 0;
       act_count  = 0;
       coef_style = NONE;
+      dc_given   = 0;
+      dc_value   = 0;
     endfunction
 
     // ------------------------------------------------------------ picture
@@ -482,14 +494,17 @@ package ilkley_tb_pkg;
     // A "picture W H CTU128" line, then one "cu" line per coding unit in decoding
     // order: tree x y w h luma_mode chroma_mode act coded_y coded_cb coded_cr
     // joint_mode joint_sign wait_idle, and optionally the coefficient style of
-    // fill_coefficients. A wait_idle of 2 holds the Cr header back as well, so
-    // that the Cb TB is alone in the block.
+    // fill_coefficients and, for style 3, the DC value. A wait_idle of 2 holds
+    // the Cr header back as well, so that the Cb TB is alone in the block. A
+    // "hold PLANE TB BEATS" line asks for that plane's ready to be held low once
+    // its TB (counted from 0) has sent BEATS beats.
     function tb_segment load_cases(string path);
       int      file;
       string   line;
       string   word;
       int      fields[14];
       int      style;
+      int      value;
       int      count;
       tb_block first;
 
@@ -514,12 +529,24 @@ package ilkley_tb_pkg;
           if (count != 15) begin
             $fatal(1, "%s: malformed line %s", path, line);
           end
-          count = $sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d", word, fields[0], fields[1],
+          value = 0;
+          count = $sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d", word, fields[0], fields[1],
                           fields[2], fields[3], fields[4], fields[5], fields[6], fields[7], fields[8], fields[9],
-                          fields[10], fields[11], fields[12], fields[13], style);
-          coef_style = (count == 16) ? style : NONE;
+                          fields[10], fields[11], fields[12], fields[13], style, value);
+          coef_style = (count >= 16) ? style : NONE;
+          dc_given   = (count == 17);
+          dc_value   = value;
           case_unit(fields);
           coef_style = NONE;
+          dc_given   = 0;
+        end else if (word == "hold" && seg != null) begin
+          count = $sscanf(line, "%s %d %d %d", word, fields[0], fields[1], fields[2]);
+          if (count != 4 || fields[0] < 1 || fields[0] > 2 || fields[1] < ((fields[0] == 1) ? 1 : 0)) begin
+            $fatal(1, "%s: malformed line %s", path, line);
+          end
+          seg.hold_plane = fields[0];
+          seg.hold_block = fields[1];
+          seg.hold_beats = fields[2];
         end
       end
       $fclose(file);
@@ -957,7 +984,7 @@ package ilkley_tb_pkg;
             0: value = (col + row < 4 && rng.chance(50)) ? rng.range(-64, 64) : 0;
             1: value = rng.range(-400, 400) / (1 + col + row);
             2: value = rng.chance(30) ? (rng.chance(50) ? 32767 : -32768) : rng.range(-32768, 32767);
-            3: value = (col == 0 && row == 0) ? rng.range(-4000, 4000) : 0;
+            3: value = (col == 0 && row == 0) ? (dc_given ? dc_value : rng.range(-4000, 4000)) : 0;
             default: value = rng.chance(10) ? rng.range(-2000, 2000) : 0;
           endcase
           b.coef.push_back(clip16(value));

@@ -25,6 +25,11 @@ module tb_chroma_sink #(
   longint ready_low   = -1;
   string  name        = (PLANE == 1) ? "Cb" : "Cr";
 
+  // ready held low from a beat of a TB until the test releases it
+  int     hold_block  = NONE;
+  int     hold_beats  = 0;
+  longint held_at     = -1;
+
   initial begin
     ready = 1'b0;
   end
@@ -32,6 +37,12 @@ module tb_chroma_sink #(
   function automatic void flush();
     block_index = 0;
     beat_index  = 0;
+    hold_block  = NONE;
+    held_at     = -1;
+  endfunction
+
+  function automatic bit holding();
+    return hold_block != NONE && (block_index > hold_block || (block_index == hold_block && beat_index >= hold_beats));
   endfunction
 
   function automatic tb_block block_at(int index);
@@ -411,7 +422,10 @@ module tb_chroma_sink #(
         ready_low        = cycle;
         chroma_ready_low = cycle;
       end
-      ready <= !(PLANE == 1 && cb_hold) && !(PLANE == 2 && cr_hold) && ((chroma_ready_percent >= 100) || chroma_random.chance(chroma_ready_percent));
+      if (holding() && held_at < 0) begin
+        held_at = cycle;
+      end
+      ready <= !(PLANE == 1 && cb_hold) && !(PLANE == 2 && cr_hold) && !holding() && ((chroma_ready_percent >= 100) || chroma_random.chance(chroma_ready_percent));
     end
   end
 
