@@ -752,6 +752,9 @@ module ilkley_cip_tb;
         hold_lane_group(generator, kinds[kind], held);
       end
     end
+    hold_until_sent(generator, "lane_hold_cr");
+    hold_until_sent(generator, "lane_hold_cb");
+    hold_until_sent(generator, "lane_hold_act");
   endtask
 
   task automatic hold_lane_group(tb_generator generator, string kind, int held);
@@ -804,6 +807,73 @@ module ilkley_cip_tb;
     cb_hold       = 0;
     cr_hold       = 0;
     last_progress = cycle;
+    wait_segment(segment_budget(segment));
+    report_segment(segment);
+  endtask
+
+  // A case file names the beat after which one group's ready falls. The ready
+  // stays low until the other group's TBs ahead of the held TB in the merged
+  // order have left, as a filter partition that waits for them may do, and
+  // they must leave within LANE_ORDER_BOUND cycles of the held beat.
+  localparam int LANE_ORDER_BOUND = 320;
+
+  task automatic hold_until_sent(tb_generator generator, string name);
+    tb_segment segment;
+    tb_block   owed;
+    string     held_name;
+    string     owed_name;
+    longint    start;
+    longint    held_at;
+
+    segment = generator.load_cases({"tests/cases/", name, ".txt"});
+
+    // last TB of the other group ahead of the held TB
+    if (segment.hold_plane == 1) begin
+      owed      = segment.cr_blocks[segment.hold_block - 1];
+      held_name = $sformatf("Cb TB %0d", segment.hold_block);
+      owed_name = $sformatf("Cr TB %0d", segment.hold_block - 1);
+    end else begin
+      owed      = segment.cb_blocks[segment.hold_block];
+      held_name = $sformatf("Cr TB %0d", segment.hold_block);
+      owed_name = $sformatf("Cb TB %0d", segment.hold_block);
+    end
+    if (owed == null) begin
+      $fatal(1, "%s: the hold line names a TB that the file does not hold", name);
+    end
+
+    configure(segment);
+    start_segment(segment);
+    if (segment.hold_plane == 1) begin
+      u_cb.hold_block = segment.hold_block;
+      u_cb.hold_beats = segment.hold_beats;
+    end else begin
+      u_cr.hold_block = segment.hold_block;
+      u_cr.hold_beats = segment.hold_beats;
+    end
+
+    start   = cycle;
+    held_at = -1;
+    while (held_at < 0 && cycle - start < segment_budget(segment)) begin
+      @(posedge core_clk);
+      held_at = (segment.hold_plane == 1) ? u_cb.held_at : u_cr.held_at;
+    end
+    while (held_at >= 0 && owed.out_last < 0 && cycle - held_at <= LANE_ORDER_BOUND) begin
+      @(posedge core_clk);
+    end
+
+    if (held_at < 0) begin
+      tb_error($sformatf("%s: %s never sent %0d beats", name, held_name, segment.hold_beats));
+    end else if (owed.out_last < 0 || owed.out_last - held_at > LANE_ORDER_BOUND) begin
+      tb_error($sformatf("%s: %s (%s) had not left %0d cycles after the ready of %s fell at beat %0d",
+                         name, owed_name, owed.describe(), LANE_ORDER_BOUND, held_name, segment.hold_beats));
+    end else begin
+      $display("%s: ready of %s low from cycle %0d after beat %0d, last beat of %s at cycle %0d",
+               name, held_name, held_at, segment.hold_beats, owed_name, owed.out_last);
+    end
+
+    u_cb.hold_block = NONE;
+    u_cr.hold_block = NONE;
+    last_progress   = cycle;
     wait_segment(segment_budget(segment));
     report_segment(segment);
   endtask
