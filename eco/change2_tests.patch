@@ -482,11 +482,12 @@ index d50205c..317b2d2 100644
 +reset, swept in 2 ns steps, may or may not clear the bit, but one that ends
 +OKAY must have cleared it, and the sweep must see both outcomes.
 +
- Self-test of the checks
- =======================
+ Clock gate check
+ ================
  
-@@ -226,6 +279,10 @@ scoreboards                ``+corrupt`` on the design
- residual and chroma bound  a stand-in for the design that delays its outputs
+@@ -226,7 +279,11 @@ scoreboards                ``+corrupt`` on the design
+ chroma bound, every TB     the present design, whose prediction core lets a
+                            TB wait behind the other plane's large TB
  core reset outputs         a stand-in whose Cb valid ignores the reset
  ``hreadyout`` in reset     a stand-in with a synchronously reset ``hreadyout``
 +``STATUS`` bit 0           the register file of revision A0, whose bit never
