@@ -11,11 +11,15 @@ set favour_n [new_net eco_change1_favour_n]
 # ------------------------------------------------------------------ grant
 
 # The luma request is the late input of the term, and it goes straight into
-# the gate that changes each signal.
+# the gate that changes each signal. Every bit of the grant is cut, since A0's
+# gates also read it apart from the header select, and a header select that
+# is built from a changed grant is left as it is.
 set request   [signal u_coef_rx.u_itx_arb.request\[0\]]
 set request_n [signal u_coef_rx.u_itx_arb.request\[0\] inverted]
 
 cut u_coef_rx.u_itx_arb.grant\[0\]         or      $request $request_n $favour $favour_n
+cut u_coef_rx.u_itx_arb.grant\[1\]         and_not $request $request_n $favour $favour_n
+cut u_coef_rx.u_itx_arb.grant\[2\]         and_not $request $request_n $favour $favour_n
 cut u_coef_rx.u_itx_arb.header_select\[0\] or      $request $request_n $favour $favour_n
 cut u_coef_rx.u_itx_arb.header_select\[1\] and_not $request $request_n $favour $favour_n
 cut u_coef_rx.u_itx_arb.header_select\[2\] and_not $request $request_n $favour $favour_n
