@@ -676,6 +676,7 @@ module ilkley_cip_tb;
 
     // Kept last, so that the random draws of the segments above stay as they were.
     run_segment(generator.load_cases("tests/cases/long_side_extension.txt"));
+    run_segment(generator.load_cases("tests/cases/far_top_references.txt"));
   endtask
 
   // The Cb port is held until chroma headers back up on the link, so that the
