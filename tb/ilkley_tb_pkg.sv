@@ -529,11 +529,18 @@ package ilkley_tb_pkg;
           if (count != 15) begin
             $fatal(1, "%s: malformed line %s", path, line);
           end
+
+          // The style and the DC value are read by separate calls, because
+          // the simulator's $sscanf returns -1, not the count matched, when
+          // the line ends before the format does.
+          count = $sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d", word, fields[0], fields[1],
+                          fields[2], fields[3], fields[4], fields[5], fields[6], fields[7], fields[8], fields[9],
+                          fields[10], fields[11], fields[12], fields[13], style);
+          coef_style = (count == 16) ? style : NONE;
           value = 0;
           count = $sscanf(line, "%s %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d", word, fields[0], fields[1],
                           fields[2], fields[3], fields[4], fields[5], fields[6], fields[7], fields[8], fields[9],
                           fields[10], fields[11], fields[12], fields[13], style, value);
-          coef_style = (count >= 16) ? style : NONE;
           dc_given   = (count == 17);
           dc_value   = value;
           case_unit(fields);
