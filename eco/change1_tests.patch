@@ -2,10 +2,10 @@ diff --git a/tb/ilkley_cip_tb.sv b/tb/ilkley_cip_tb.sv
 index a72dd23..7f9fe72 100644
 --- a/tb/ilkley_cip_tb.sv
 +++ b/tb/ilkley_cip_tb.sv
-@@ -676,6 +676,9 @@ module ilkley_cip_tb;
- 
+@@ -677,6 +677,9 @@ module ilkley_cip_tb;
      // Kept last, so that the random draws of the segments above stay as they were.
      run_segment(generator.load_cases("tests/cases/long_side_extension.txt"));
+     run_segment(generator.load_cases("tests/cases/far_top_references.txt"));
 +    test_luma_favour(generator, "luma_favour_cclm.txt");
 +    test_luma_favour(generator, "luma_favour_joint.txt");
 +    test_luma_favour(generator, "luma_favour_order.txt");
@@ -105,15 +105,16 @@ index 9265661..7da5e98 100644
  stream progress                a beat moves on some port at least every 3,000
                                 cycles while a picture is owed
  clock period                   10 core cycles take 10 periods (a wrong
-@@ -144,8 +149,9 @@ Plusargs                               Content
+@@ -149,9 +154,10 @@ Plusargs                               Content
  ``+test=cases +seed=4``                the design review case file, the wide       R-1, R-4,
                                         angle and long side extension case files,   R-5
                                         the tall TB and picture bottom case file,
--                                       the sequencing case file and the
--                                       transform order case
-+                                       the sequencing case file, the
-+                                       transform order case and the three
-+                                       luma favour cases of revision B0
+                                        the sequencing case file, the transform
+-                                       order case and the far top reference
+-                                       case file
++                                       order case, the far top reference case
++                                       file and the three luma favour cases of
++                                       revision B0
  ``+test=act +seed=5``                  ACT CUs in every combination of coded       R-4
                                         flags and joint modes, without and with
                                         back-pressure

@@ -19,8 +19,8 @@ gds   = "build/b0/views/6_final.gds"
 # layers above differ.
 #
 # Sign-off counts the M1 enclosure of each V1 via that the respin adds or
-# removes as an M1 change of its net. The nets below are the 44 that the
-# two changes connect on V1, as frozen_m1.py lists them on B0 over R17,
+# removes as an M1 change of its net. The nets below are the 43 that the
+# two changes connect on V1, as frozen_m1.py lists them on B0 over A0,
 # less spare_60_13_scan, which that script lists and sign-off doesn't. The own
 # check b0-frozen-m1 shows that each such enclosure lies inside its cell
 # pin's M1 and that no M1 wire changes, so the M1 mask is A0's. Every other
@@ -30,18 +30,19 @@ start  = "build/b0/a0_final.def"
 keep   = ["placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1"]
 except = [
-  "_092_", "_095_", "eco_change1_1", "eco_change1_2", "eco_change1_3",
+  "_238_", "_241_", "eco_change1_1", "eco_change1_2", "eco_change1_3",
   "eco_change1_4", "eco_change1_5", "eco_change1_6", "eco_change1_7",
   "eco_change1_8", "eco_change1_9", "eco_change1_favour",
   "eco_change1_favour_n", "eco_change2_1", "eco_change2_2", "eco_change2_3",
   "eco_change2_4", "eco_change2_5", "eco_change2_6", "eco_change2_7",
-  "eco_change2_8", "net18794", "net34935", "net9064", "spare_40_low",
-  "spare_41_low", "spare_60_low", "u_coef_rx/_04892_", "u_coef_rx/_04893_",
-  "u_coef_rx/_04895_", "u_coef_rx/_04896_", "u_coef_rx/_04898_",
-  "u_coef_rx/_04899_", "u_coef_rx/_05105_", "u_coef_rx/_05106_",
-  "u_coef_rx/_05650_", "u_coef_rx/_06112_", "u_coef_rx/_07171_",
-  "u_coef_rx/_08791_", "u_coef_rx/_09328_", "u_coef_rx/_09331_",
-  "u_coef_rx/_09783_", "u_coef_rx/_09786_", "u_regs/_1045_"
+  "eco_change2_8", "net16881", "net43372", "net44212", "net9276",
+  "spare_40_low", "spare_50_low", "spare_60_low", "u_coef_rx/_04892_",
+  "u_coef_rx/_04893_", "u_coef_rx/_04896_", "u_coef_rx/_04898_",
+  "u_coef_rx/_05105_", "u_coef_rx/_05106_", "u_coef_rx/_05650_",
+  "u_coef_rx/_06140_", "u_coef_rx/_08860_", "u_coef_rx/_09699_",
+  'u_coef_rx/u_itx_arb.grant\[0\]', 'u_coef_rx/u_itx_arb.grant\[1\]',
+  'u_coef_rx/u_seq_dep.luma_clear\[1\]',
+  'u_coef_rx/u_seq_dep.luma_clear\[2\]', "u_regs/_1009_"
 ]
 reason = "metal-only respin: spare cells are connected on V1 and above; the excepted nets are those that the changes connect, whose new V1 vias land inside their pins' M1 (b0-frozen-m1)"
 
