@@ -110,8 +110,8 @@ The table lists every finding. Run names are the testbench's runs (its
      - The tree places port registers within 25 ps of the mean. Every port is
        registered next to its pin.
      - clock tree report (``flow/clock_report.tcl``) at SS, TT and FF in both
-       modes: port registers within 22.8 ps of the mean (run R09); sign-off
-       clocks check
+       modes, which fails on a port register more than 25 ps from the mean
+       (24.0 ps at worst in run R22); sign-off clocks check
    * - R-12
      - low
      - Spare clusters had no multiplexer, and a regular grid loses the clusters
