@@ -32,6 +32,11 @@ R16    02b12f4    GDS             42.0       0           9.4    2         0    2
 R17    11dcecf    GDS             42.0       0           9.4    2         0    216,765    37,049      signoff_r17.rst
 RL1    a2226a6    GDS             42.0       0           9.4    2         0    216,765    37,049      release_1_0.rst
 RL2    45a032b    GDS             42.0       0           9.4    2         0    216,765    37,049      release_1_0_rl2.rst
+R18    309afb9    GDS             89.9       0           7.5    n/r       0    216,411    37,014      chroma_order.rst
+R19    fabc7f2    GDS             29.2       0           8.7    n/r       0    217,484    37,036      chroma_order.rst
+R20    7e067dc    GDS             58.4       0           7.1    8         0    216,257    37,004      chroma_order.rst
+R21    610ee7b    GDS             -16.6      -0.04       9.3    8         0    216,417    36,919      chroma_order.rst
+R22    145701a    GDS             98.2       0           9.3    8         0    215,341    36,799      chroma_order.rst
 =====  =========  ==============  =========  ==========  =====  ========  ===  =========  ==========  ===========================
 
 Cells are those of synthesis for R01 to R04 and R07, and of the routed
@@ -49,7 +54,9 @@ of hold. R17 rebuilt R16's layout unchanged from a clean clone of 11dcecf,
 and its whole sign-off passed. RL1, the release run of 1.0, rebuilt the
 same A0 layout and B0 on it from a clean clone, and A0's whole sign-off
 passed. RL2 rebuilt both again from a clean clone of 45a032b, and the
-whole sign-off of each revision passed. From R10 on, every gcell
+whole sign-off of each revision passed. R18 to R22 lay out the merged
+chroma order of the prediction scheduler, and B0 is built on each from R20
+on; R22 is the layout taken. From R10 on, every gcell
 edge over the adjusted capacity still had free tracks, so no edge was over
 its real capacity.
 
