@@ -20,11 +20,11 @@ gds   = "build/b0/views/6_final.gds"
 #
 # Sign-off counts the M1 enclosure of each V1 via that the respin adds or
 # removes as an M1 change of its net. The nets below are the 43 that the
-# two changes connect on V1, as frozen_m1.py lists them on B0 over A0,
-# less spare_60_13_scan, which that script lists and sign-off doesn't. The own
-# check b0-frozen-m1 shows that each such enclosure lies inside its cell
-# pin's M1 and that no M1 wire changes, so the M1 mask is A0's. Every other
-# net is held to A0's M1 by sign-off itself.
+# two changes connect on V1, as sign-off lists them on B0 over A0.
+# frozen_m1.py lists one more, u_coef_rx/_04893_, in which sign-off counts
+# no change. The own check b0-frozen-m1 shows that each such enclosure lies
+# inside its cell pin's M1 and that no M1 wire changes, so the M1 mask is
+# A0's. Every other net is held to A0's M1 by sign-off itself.
 [frozen]
 start  = "build/b0/a0_final.def"
 keep   = ["placement", "base_layers", "pins", "pin_order", "outline"]
@@ -36,8 +36,8 @@ except = [
   "eco_change1_favour_n", "eco_change2_1", "eco_change2_2", "eco_change2_3",
   "eco_change2_4", "eco_change2_5", "eco_change2_6", "eco_change2_7",
   "eco_change2_8", "net16881", "net43372", "net44212", "net9276",
-  "spare_40_low", "spare_50_low", "spare_60_low", "u_coef_rx/_04892_",
-  "u_coef_rx/_04893_", "u_coef_rx/_04896_", "u_coef_rx/_04898_",
+  "spare_40_low", "spare_50_low", "spare_60_13_scan", "spare_60_low",
+  "u_coef_rx/_04892_", "u_coef_rx/_04896_", "u_coef_rx/_04898_",
   "u_coef_rx/_05105_", "u_coef_rx/_05106_", "u_coef_rx/_05650_",
   "u_coef_rx/_06140_", "u_coef_rx/_08860_", "u_coef_rx/_09699_",
   'u_coef_rx/u_itx_arb.grant\[0\]', 'u_coef_rx/u_itx_arb.grant\[1\]',
