@@ -9,14 +9,13 @@ decoder between entropy decoding (west), the luma partition (north), the loop
 filters (east) and the decoder's clock block and AHB fabric (south). It holds
 its own power grid up to M7 and routes signals on M2 to M7, so the chip sees
 it as an obstruction on every layer below M8. The figures below that come
-from a run are from the A0 layout routed with the placement settings of
-commit 7c6bec3 (a routability aim of 0.8 and a placement region for the
-coefficient link's registers beside the west pins), and from
-``make handoff-a0`` on that layout. Release 1.0 (commit 45a032b) rebuilt
-the same A0 and B0 layouts, whose final DEFs equal those of the hand-off
-views byte for byte, and both passed the sign-off command in its release
-run. The block is not signed off, and the specification's L2 bound, which is
-missed while the prediction core is busy, stands in ``signoff/pending``.
+from a run are from the A0 layout of run R22 (commit 145701a), from B0 built
+on it by its two change scripts, and from ``make handoff`` on both in a
+build of commit e73012f, whose layout inputs equal those of R22. No release
+run has been made of these layouts. The block is not signed off, because
+the specification's L2 bound is missed while the prediction core is busy and
+the chroma lane groups are coupled (section 6). Both stand in
+``signoff/pending``.
 
 Views
 =====
@@ -34,21 +33,21 @@ in a session that read another corner's libraries or from constraints that
 name a driving cell, if a model differs from flat timing by more than 40 ps
 either way, or if a faster corner has the later clock-to-output.
 
-The table lists the A0 views.
+The table lists the A0 views with their sizes in the hand-off check.
 
 ==========================  ===========================================================  ==========
 File                        Content                                                      Size
 ==========================  ===========================================================  ==========
-``ilkley_cip.gds``          merged layout, the GDS of the final stage                    326 MB
+``ilkley_cip.gds``          merged layout, the GDS of the final stage                    320 MB
 ``ilkley_cip.lef``          abstract: outline, pins, M1 to M7 blocked over the die       79 kB
 ``ilkley_cip.v``            routed netlist with every instance, for LVS                  51 MB
 ``ilkley_cip_nofill.v``     the same without fill, decap and well-tap cells              38 MB
-``ilkley_cip_SS.lib``       timing model at SS (0.63 V, 100 C)                           1.2 MB
-``ilkley_cip_TT.lib``       timing model at TT                                           1.2 MB
-``ilkley_cip_FF.lib``       timing model at FF                                           1.2 MB
-``ilkley_cip_SS.spef``      routed parasitics at SS                                      333 MB
-``ilkley_cip_TT.spef``      routed parasitics at TT                                      333 MB
-``ilkley_cip_FF.spef``      routed parasitics at FF                                      333 MB
+``ilkley_cip_SS.lib``       timing model at SS (0.63 V, 100 C)                           1.24 MB
+``ilkley_cip_TT.lib``       timing model at TT                                           1.26 MB
+``ilkley_cip_FF.lib``       timing model at FF                                           1.25 MB
+``ilkley_cip_SS.spef``      routed parasitics at SS                                      317 MB
+``ilkley_cip_TT.spef``      routed parasitics at TT                                      317 MB
+``ilkley_cip_FF.spef``      routed parasitics at FF                                      317 MB
 ``ilkley_cip_func.sdc``     functional constraints, as read after the clock tree          15 MB
 ``ilkley_cip_shift.sdc``    scan shift constraints, as read after the clock tree          15 MB
 ``ilkley_cip.pins``         pin order                                                    26 kB
@@ -59,16 +58,18 @@ of their own, with only that corner's libraries loaded, because a session
 that holds several corners gives the fast model the slow clock-to-output.
 The routed wires are extracted in each of these sessions. The kit's
 extraction rules hold one model, so the three SPEF files carry the same
-resistance and capacitance. Read by OpenSTA with ``ilkley_cip_nofill.v``
-in a session outside ``make handoff``, the SS file annotates every driven
-net (the 3,741 drivers left are unused outputs of 3,132 spare cells, of
-adders and of SRAMs). The functional and shift constraints then give a worst
-setup slack of +41.8 ps and +267.9 ps at SS.
+resistance and capacitance. Each session reads its SPEF file back before
+it times the block, and with the functional constraints and no driving cell
+it gives a worst setup slack of +98.2 ps at SS and a worst hold slack of
++8.1 ps at FF.
 
 The SDC files are written by the timer after it has read
 ``flow/constraints/ilkley_cip.sdc`` in each mode with the clock tree marked
 built. Each port budget in them therefore names its reference register, and
 the bounds of the register crossing are written out as lists of registers.
+In these sessions, with the layout's own parasitics at SS and FF, the
+functional and shift constraints give a worst setup slack of +98.2 ps and
++265.8 ps and a worst hold slack of +9.5 ps.
 
 Outline and pins
 ================
@@ -80,10 +81,10 @@ gives the pins of each edge, taken from ``ilkley_cip.pins``.
 ======  =======================================  =====  ====  ==========================
 Edge    Interface                                Layer  Pins  Span (um)
 ======  =======================================  =====  ====  ==========================
-west    coefficient link (``coef_*``)            M4     67    y 2.700 to 22.284
-north   luma request, return and residual        M5     151   x 121.644 to 234.732
-east    reconstructed Cb and Cr (``chroma_*``)   M4     134   y 0.780 to 241.932
-south   AHB-Lite, clocks, resets, scan, test     M5     118   x 2.988 to 337.548
+west    coefficient link (``coef_*``)            M4     67    y 2.700 to 20.172
+north   luma request, return and residual        M5     151   x 121.644 to 223.116
+east    reconstructed Cb and Cr (``chroma_*``)   M4     134   y 1.644 to 242.028
+south   AHB-Lite, clocks, resets, scan, test     M5     118   x 2.988 to 334.668
 ======  =======================================  =====  ====  ==========================
 
 ``ilkley_cip.pins`` has one line per port: edge, layer, x and y of the pin's
@@ -114,9 +115,12 @@ south edge, where the decoder's clock block sits. A trunk of buffers carries
 it to the middle of the die, where the tree starts. The specification's
 targets for the core tree at SS are a mean insertion delay of 350 ps and a
 skew of 80 ps, which the neighbouring partitions fed from the same corner are
-balanced to. ``fabric_clk`` enters on M5 at x = 176.364 um of the south edge,
-beside the resets, and is asynchronous to ``core_clk``. Its tree only serves
-the AHB slave and its half of the register crossing.
+balanced to. The block's own clock report, which times the tree from the
+constraints' input driver and without derates, gives a mean insertion delay
+of 349.9 ps and a skew of 42.6 ps at SS. ``fabric_clk`` enters on M5 at
+x = 177.036 um of the south edge, among the AHB-Lite pins and 5.2 um west of
+the resets, and is asynchronous to ``core_clk``. Its tree only serves the AHB
+slave and its half of the register crossing.
 
 The table gives the mean clock arrival at the registers with an ideal edge
 at the clock pin, as measured in each corner's session. The port budgets of
@@ -125,8 +129,8 @@ section 5 count from this arrival.
 ==============  =========  =========  =========
 Clock           SS (ps)    TT (ps)    FF (ps)
 ==============  =========  =========  =========
-``core_clk``    326.4      262.1      229.5
-``fabric_clk``  58.6       45.8       39.3
+``core_clk``    320.6      256.8      224.2
+``fabric_clk``  43.6       34.6       29.9
 ==============  =========  =========  =========
 
 Each timing model carries the insertion delay of the tree inside its arcs,
