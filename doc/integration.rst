@@ -211,13 +211,13 @@ and once per inverter on the chain, as the scan shift simulation (``make
 scan-check-final``) traces it. The chain lengths below
 are those of the layout.
 
-======  ==============  ==============  ===============  ======
-Chain   Clock           Input           Output           Flops
-======  ==============  ==============  ===============  ======
-0       ``core_clk``    ``scan_in[0]``  ``scan_out[0]``  5,988
-1 to 7  ``core_clk``    ``scan_in[n]``  ``scan_out[n]``  5,989
-8       ``fabric_clk``  ``scan_in[8]``  ``scan_out[8]``  81
-======  ==============  ==============  ===============  ======
+================  ==============  ==============  ===============  ======
+Chain             Clock           Input           Output           Flops
+================  ==============  ==============  ===============  ======
+0, 4              ``core_clk``    ``scan_in[n]``  ``scan_out[n]``  5,988
+1 to 3, 5 to 7    ``core_clk``    ``scan_in[n]``  ``scan_out[n]``  5,989
+8                 ``fabric_clk``  ``scan_in[8]``  ``scan_out[8]``  81
+================  ==============  ==============  ===============  ======
 
 The scan ports lie on the south edge, with the input of each chain west of
 its output (section 2). In functional operation ``scan_en`` and
