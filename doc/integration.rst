@@ -246,15 +246,19 @@ output within it. The limit holds the largest planned load (10 fF on
 writer assumes at an output that hangs on a net inside another output's
 path. The late arcs of that other output count the first output loaded to
 the limit less its net's own capacitance, and without a limit the writer
-takes the library limit of the net's driver instead.
+takes the library limit of the net's driver instead. The early arcs assume
+no load there.
 
 The models hold no derate, so the chip must derate the block's arcs as it
 derates its own cells. Flat timing carries the 5% of the constraints, and
-every model therefore reads about 5% earlier than flat timing on the late
-side and later on the early side. The late model of ``luma_res_valid`` at SS,
-for example, is 711.8 ps against 747.2 ps by flat timing, which is 711.6 ps
-without the derate. A chip timed with these models and no derate on the
-block hides up to 35.4 ps of setup at SS and 17.8 ps of hold at FF.
+the models therefore read about 5% earlier than flat timing on the late side
+and later on the early side. The late model of ``luma_res_valid`` at SS, for
+example, is 620.3 ps against 651.2 ps by flat timing (rising), which is
+620.2 ps without the derate. A chip timed with these models and no derate on
+the block hides up to 33.8 ps of setup at SS and 19.4 ps of hold at FF. Two
+outputs read otherwise. ``hrdata[21]`` is described below, and the early
+figures of ``chroma_cr_valid`` at TT in A0 lie only 10.5 ps (rising) and
+11.0 ps (falling) later than flat timing.
 
 The check compares each model with flat timing of the block in the same
 session, at 5 fF on every output. The table gives the worst late and least
@@ -266,36 +270,25 @@ the optimistic one).
 Corner      ``core_clk``          ``fabric_clk``        Model against flat timing
             late, early (ps)      late, early (ps)      (ps)
 ==========  ====================  ====================  =========================
-SS          711.8, 431.4          395.0, 182.5          -35.4 to -9.1
-TT          547.2, 333.5          271.9, 129.6          -26.9 to -6.4
-FF          461.7, 281.3          205.9, 99.8           -22.6 to -4.9
+SS          680.2, 424.8          328.4, 165.5          -33.8 to +14.9
+TT          514.1, 330.0          227.3, 117.7          -25.4 to +7.9
+FF          427.2, 276.7          170.1, 90.0           -21.1 to +3.7
 ==========  ====================  ====================  =========================
 
-The largest differences belong to ``luma_res_valid`` and ``luma_req_valid``
-(late, SS and TT) and ``coef_ready`` (late, FF). ``chroma_cb_data[18]`` reads
-535.2 ps (rising) and 525.8 ps (falling) late at SS by flat timing, and its
-model 24.9 ps and 24.8 ps less.
+The largest optimistic differences belong to the late arcs of
+``luma_req_valid`` at every corner, followed by ``luma_req_x[2]`` at SS and
+``coef_ready`` at TT and FF.
 
-In the layout built at commit 5bd3d06 the register of ``chroma_cb_data[18]``
-was the last flop of scan chain 7, so ``scan_out[7]`` hung on that
-register's output, ahead of the inverter and output buffer that drive
-``chroma_cb_data[18]``. The models of that layout were written without a
-limit and put the late clock-to-output of ``chroma_cb_data[18]`` 270 ps
-(rising) and 369 ps (falling) later than flat timing at SS, 173 ps and
-206 ps at TT and 112 ps and 121 ps at FF. In the current layout chain 7 ends
-on another flop, and no output hangs on another output's path. The cause was
-shown on a copy of the current layout with ``scan_out[7]`` moved onto the
-output of the same register and parasitics estimated from placement. The
-table gives the late model of ``chroma_cb_data[18]`` against flat timing in
-that copy, rising and falling.
-
-==========  =====================  =====================
-Corner      No limit (ps)          15 fF limit (ps)
-==========  =====================  =====================
-SS          +169.9, +247.6         -7.4, -0.1
-TT          +99.1, +124.4          -8.6, -5.3
-FF          +56.0, +62.9           -9.9, -8.6
-==========  =====================  =====================
+The positive figures all belong to ``hrdata[21]``, whose register is the
+last flop of scan chain 8. That register drives a buffer whose net feeds
+both ``scan_out[8]`` and the inverter and output buffer that drive
+``hrdata[21]``, so ``scan_out[8]`` hangs on a net inside the path of
+``hrdata[21]``. The late model of ``hrdata[21]`` therefore counts
+``scan_out[8]`` loaded to the limit, where flat timing loads it with 5 fF,
+and reads 9.9 ps (rising) and 14.9 ps (falling) later than flat timing at
+SS, 6.2 ps and 7.9 ps at TT and 3.3 ps and 3.7 ps at FF. Its early figures
+lie within 2.3 ps of flat timing. The model of ``hrdata[21]`` thus holds
+for any load on ``scan_out[8]`` within the limit.
 
 The following are estimates.
 
