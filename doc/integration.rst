@@ -305,7 +305,9 @@ Revision B0
 Revision B0 is A0 with two changes made from spare cells on V1 and the
 layers above (specification, Revision B0). No cell is added or moved, so the
 outline, pins and supplies are those of A0 and the register map keeps its
-offsets. Each change can be taken alone. The table gives what each change
+offsets. Change 1 takes 11 spare gates and routes 22 nets again, and
+Change 2 takes eight spare gates and a spare scan flop and routes 21 nets
+again. Each change can be taken alone. The table gives what each change
 does at the ports and registers.
 
 ======  =====================================  ============================================
@@ -344,14 +346,14 @@ An integrator of B0 must do the following in addition to what A0 needs.
   clear it. The same software runs on A0, where the bit stays 0.
 
 ``make handoff-b0`` builds and checks the B0 views from B0's final database
-and views under ``build/b0``, as for A0. On the B0 layout built from commit
-a585635 (both changes) it passed every item. The models lie 35.4 ps to 9.1 ps
-(SS), 26.9 ps to 6.4 ps (TT) and 22.7 ps to 4.9 ps (FF) on the optimistic
-side of flat timing, for the missing derate as in A0, and no output's flat
-figure moved by more than 2.5 ps from A0's. ``make handoff`` on B7
-(``runs/b0_eco.rst``), whose final DEF release 1.0 rebuilt byte for byte,
-gave the same figures, as did ``make handoff`` in the build folder of the
-release run (``runs/release_1_0_rl2.rst``).
+and views under ``build/b0``, as for A0. On B0 of R22 it passed every item.
+The B0 views round to the sizes of section 1, and the clock-to-output and
+the range of model against flat timing of its models equal A0's in section 8
+to within 0.1 ps. Every flat figure of B0 lies within 0.1 ps of A0's, except
+the early figures of ``chroma_cr_valid`` at TT, which are 9.6 ps (rising)
+and 9.0 ps (falling) earlier and so lie the usual 5% from the model. The
+worst setup slack at SS in functional mode falls from +98.2 ps in A0 to
++7.6 ps after Change 1, and Change 2 leaves it there.
 
 Neither change is approved for release. The table gives what each one
 waits for.
