@@ -67,9 +67,9 @@ The SDC files are written by the timer after it has read
 ``flow/constraints/ilkley_cip.sdc`` in each mode with the clock tree marked
 built. Each port budget in them therefore names its reference register, and
 the bounds of the register crossing are written out as lists of registers.
-In these sessions, with the layout's own parasitics at SS and FF, the
-functional and shift constraints give a worst setup slack of +98.2 ps and
-+265.8 ps and a worst hold slack of +9.5 ps.
+In these sessions, with the parasitics of the routed layout at SS and FF,
+the functional and shift constraints give a worst setup slack of +98.2 ps
+and +265.8 ps and a worst hold slack of +9.5 ps.
 
 Outline and pins
 ================
@@ -115,7 +115,7 @@ south edge, where the decoder's clock block sits. A trunk of buffers carries
 it to the middle of the die, where the tree starts. The specification's
 targets for the core tree at SS are a mean insertion delay of 350 ps and a
 skew of 80 ps, which the neighbouring partitions fed from the same corner are
-balanced to. The block's own clock report, which times the tree from the
+balanced to. The clock report of the layout, which times the tree from the
 constraints' input driver and without derates, gives a mean insertion delay
 of 349.9 ps and a skew of 42.6 ps at SS. ``fabric_clk`` enters on M5 at
 x = 177.036 um of the south edge, among the AHB-Lite pins and 5.2 um west of
