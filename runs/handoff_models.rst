@@ -120,3 +120,40 @@ B0's check gave the same figures except ``model-FF``, at -22.7 to -4.9 ps.
 The models still hold no derate, as above. The same target in the build
 folder of the release run RL2 gave the same figures for both revisions
 (``release_1_0_rl2.rst``).
+
+R22 views
+=========
+
+``make handoff THREADS=4`` ran in a build of commit e73012f, whose layout
+inputs equal those of R22 (record "R18 to R22: merged chroma order, new A0
+and B0"), on R22's A0 and on the B0 that the two change scripts built on
+it. Both hand-off checks passed. A0 gave these lines:
+
+::
+
+  model-SS         pass model against flat timing -33.8 to +14.9 ps in 1136 figures, limit 40 ps either way
+  model-TT         pass model against flat timing -25.4 to +7.9 ps in 1136 figures, limit 40 ps either way
+  model-FF         pass model against flat timing -21.1 to +3.7 ps in 1136 figures, limit 40 ps either way
+  c2q-core_clk-late pass SS 680.2, TT 514.1, FF 427.2 ps
+  HANDOFF CHECK PASS
+
+The table gives model against flat timing in each corner, before (the A0
+layout above) and on R22.
+
+======  ===================  ===================  ===================
+Corner  7c6bec3 A0 (ps)      R22 A0 (ps)          R22 B0 (ps)
+======  ===================  ===================  ===================
+SS      -35.4 to -9.1        -33.8 to +14.9       -33.8 to +14.9
+TT      -26.9 to -6.4        -25.4 to +7.9        -25.4 to +7.9
+FF      -22.6 to -4.9        -21.1 to +3.7        -21.1 to +3.7
+======  ===================  ===================  ===================
+
+In R22 the register of ``hrdata[21]`` is the last flop of scan chain 8, and
+``scan_out[8]`` hangs on the net of the buffer after it, ahead of the
+inverter and output buffer of ``hrdata[21]``. This is the case of
+``scan_out[7]`` in the layout of 5bd3d06, now under the 15 fF limit. The
+late model of ``hrdata[21]`` reads 9.9 ps (rising) and 14.9 ps (falling)
+later than flat timing at SS, 6.2 ps and 7.9 ps at TT and 3.3 ps and 3.7 ps
+at FF, which are the positive ends of the ranges. Every other figure is on
+the optimistic side, for the missing derate. The models of R22 were not
+written without the limit.
