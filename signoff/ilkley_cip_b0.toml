@@ -51,8 +51,8 @@ reason = "metal-only respin: spare cells are connected on V1 and above; the exce
 # gives no figure for each change, only the layout's totals and the
 # netlist's cell counts, so no goal can hold one change's gates. The ECO
 # session counts the spares that each change takes. The patched synthesis is
-# held to 30 logic cells over A0's, whose netlist holds 180,189 by
-# sign-off's count (R14).
+# held to 30 logic cells over A0's, whose netlist holds 180,877 by
+# sign-off's count (R22).
 [[goal]]
 figure = "cells_added"
 max    = 0
@@ -67,7 +67,7 @@ max    = 0
 
 [[goal]]
 figure = "b0_logic_cells_added"
-value  = "logic_cells - 180189"
+value  = "logic_cells - 180877"
 max    = 30
 
 # ---------------------------------------------------------------- modes
