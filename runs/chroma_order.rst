@@ -134,9 +134,33 @@ the mutant in both planes without depending on a random draw. The check
 then caught 26 of 30 and 18 of 20 in the control draw, and every bench run
 passed with ``bench_ctu_cycles`` at 5,387.
 
-6 Not run here
-==============
+6 Sign-off in parts
+==================
 
-The whole sign-off of R22 and of B0 on it was not run in this record. The
-record file's figures were renewed by sign-off runs with ``--record`` on
-R22 and on its B0, whose results the release record gives.
+Sign-off ran on R22 and its B0 in the build folder of these runs, in parts
+rather than as one whole run. Runs with ``--record`` renewed the record
+file's figures: on A0 the bench, size, placement, slack, power, routing
+and constraint checks (sdc, constrained, exceptions), and on B0 the bench,
+size, placement, slack, power, routing, frozen and goal checks. A further
+A0 run passed the lock, design, structure, grid and crossing checks before
+the machine ran out of memory, with a B0 run beside it, and stopped it.
+Every check that ran passed, but for two that the runs themselves caused:
+B0's goal on logic cells still counted against A0's old total (fixed in
+3882702, then -652 against the bar of 30), and the frozen check's list of
+excepted nets was that of an earlier B0 (fixed in e73012f, then 7 of 7).
+
+::
+
+  A0  setup_slack_func_SS_ns=0.103655  setup_slack_shift_SS_ns=0.278712  hold_slack_ns=0.009284
+      logic_cells=180877  power_mw=119.61  wire_length_um=1.80726e+06  bench_ctu_cycles=5387
+  B0  setup_slack_func_SS_ns=0.019219  setup_slack_shift_SS_ns=0.2786   hold_slack_ns=0.009284
+      logic_cells=180225  b0_logic_cells_added=-652  wire_length_um=1.80763e+06
+  PASS  frozen       7 of 7 items passed, 349 s
+          note: layer/M1: frozen.except allows 43 changes
+
+B0's setup slack at SS falls to +19.2 ps because Change 1 puts one gate on
+the transform grant's path. Every own check of both revisions passed (A0:
+xcheck, gate-check, scan-check-final, clock-report, final-checks; B0: the
+same on its views, b0-frozen-m1 and b0-equivalence). The coverage,
+gate-level simulation, equivalence, IR drop, DRC, LVS, clock, electrical
+and fault checks of sign-off did not run on these layouts here.
