@@ -126,9 +126,11 @@ build   = "python3 tests/faults/damage_def.py build/views/6_final.def pin chroma
 command = "make final-checks AS_BUILT=1 THREADS=1"
 says    = "pin chroma_cb_valid lies on the west edge, not the east edge"
 
+# The slowed leaf of the trunk is one with 31 loads in R22, so that the
+# skew rule itself misses; a leaf with one load moves only a port register.
 [[fault]]
 name    = "slow_clock_leaf"
-build   = "python3 tests/faults/damage_def.py build/views/6_final.def cell 'clkbuf_leaf_1_clock_trunk_*' HB1xp67_ASAP7_75t_R"
+build   = "python3 tests/faults/damage_def.py build/views/6_final.def cell 'clkbuf_leaf_96_clock_trunk_*' HB1xp67_ASAP7_75t_R"
 command = "make clock-report AS_BUILT=1 CLOCK_DEF=build/views/6_final.def THREADS=1"
 says    = "ps over the 80 ps target"
 needs   = ["build/layout/results/asap7/ilkley_cip/base/6_final.spef"]
