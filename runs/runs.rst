@@ -37,6 +37,7 @@ R19    fabc7f2    GDS             29.2       0           8.7    n/r       0    2
 R20    7e067dc    GDS             58.4       0           7.1    8         0    216,257    37,004      chroma_order.rst
 R21    610ee7b    GDS             -16.6      -0.04       9.3    8         0    216,417    36,919      chroma_order.rst
 R22    145701a    GDS             98.2       0           9.3    8         0    215,341    36,799      chroma_order.rst
+RL3    3882702    GDS             98.2       0           9.3    8         0    215,341    36,799      release_rl3.rst
 =====  =========  ==============  =========  ==========  =====  ========  ===  =========  ==========  ===========================
 
 Cells are those of synthesis for R01 to R04 and R07, and of the routed
@@ -56,7 +57,8 @@ same A0 layout and B0 on it from a clean clone, and A0's whole sign-off
 passed. RL2 rebuilt both again from a clean clone of 45a032b, and the
 whole sign-off of each revision passed. R18 to R22 lay out the merged
 chroma order of the prediction scheduler, and B0 is built on each from R20
-on; R22 is the layout taken. From R10 on, every gcell
+on; R22 is the layout taken. RL3 rebuilt R22 and its B0 from a clean
+clone of 3882702 for the whole sign-off of each revision. From R10 on, every gcell
 edge over the adjusted capacity still had free tracks, so no edge was over
 its real capacity.
 
