@@ -63,5 +63,45 @@ bench_ctu_cycles                5,387
 2 B0
 ====
 
-B0's sign-off had not ended when this record was written. Its crossing,
-coverage, frozen (7 of 7) and equivalence (6 of 6) checks had passed.
+B0's sign-off passed 28 checks and failed the record check on one of its
+17 figures, so it ended with SIGNOFF FAIL.
+
+::
+
+  PASS  frozen       7 of 7 items passed, 959 s
+  PASS  equiv        6 of 6 items passed, 986 s
+  PASS  slack        45 of 45 items passed, 2900 s
+  PASS  routing      5 of 5 items passed, 6428 s
+  PASS  goals        6 of 6 items passed, 0 s
+  FAIL  record       16 of 17 items passed, 0 s
+          fail excepted_endpoints: 39230, recorded as 39232 (within 0.02)
+  SIGNOFF FAIL ilkley_cip_b0 (not signed off): 28 passed; failed: record; not applicable: lock, antenna, rebuilt, levels, faults
+
+B0's row of the record file was renewed without the constraint checks, on
+the view that its endpoint counts lay within 2% of A0's new ones, but the
+record check holds a count to 0.02, so the figure of the earlier B0 (39,232)
+no longer matched the 39,230 of this one. A B0 run of the constraint checks
+with ``--record`` renews it. B0's own checks ran after the sign-off, and had
+not all ended when this record was written; in the build folder of R22 each
+of the seven passed (``runs/chroma_order.rst``, section 6).
+
+==============================  =============================
+Figure                          B0
+==============================  =============================
+setup, func, SS                 +19.2 ps
+setup, shift, SS                +278.6 ps
+hold at FF, both modes          +9.3 ps
+logic cells                     180,225, 652 under A0's
+cells added, moved, removed     0, 0, 0
+nets rerouted                   44
+static IR drop                  0.68%
+mutants                         26 of 30, control 18 of 20
+coverage, lines and branches    99.7%, 99.6%
+==============================  =============================
+
+3 Open
+======
+
+No revision ended with SIGNOFF PASS in this run: A0 on the planted fault
+that 2011e11 mends, B0 on the record figure above. A release run on a
+commit that holds both mends is the next step.
