@@ -38,6 +38,7 @@ R20    7e067dc    GDS             58.4       0           7.1    8         0    2
 R21    610ee7b    GDS             -16.6      -0.04       9.3    8         0    216,417    36,919      chroma_order.rst
 R22    145701a    GDS             98.2       0           9.3    8         0    215,341    36,799      chroma_order.rst
 RL3    3882702    GDS             98.2       0           9.3    8         0    215,341    36,799      release_rl3.rst
+RL4    4317cce    GDS             98.2       0           9.3    8         0    215,341    36,799      release_1_1.rst
 =====  =========  ==============  =========  ==========  =====  ========  ===  =========  ==========  ===========================
 
 Cells are those of synthesis for R01 to R04 and R07, and of the routed
@@ -58,7 +59,9 @@ passed. RL2 rebuilt both again from a clean clone of 45a032b, and the
 whole sign-off of each revision passed. R18 to R22 lay out the merged
 chroma order of the prediction scheduler, and B0 is built on each from R20
 on; R22 is the layout taken. RL3 rebuilt R22 and its B0 from a clean
-clone of 3882702 for the whole sign-off of each revision. From R10 on, every gcell
+clone of 3882702 for the whole sign-off of each revision. RL4, the release run of 1.1,
+rebuilt both again from a clean clone of 4317cce, and the whole sign-off of
+each revision passed. From R10 on, every gcell
 edge over the adjusted capacity still had free tracks, so no edge was over
 its real capacity.
 
