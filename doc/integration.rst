@@ -11,8 +11,9 @@ its own power grid up to M7 and routes signals on M2 to M7, so the chip sees
 it as an obstruction on every layer below M8. The figures below that come
 from a run are from the A0 layout of run R22 (commit 145701a), from B0 built
 on it by its two change scripts, and from ``make handoff`` on both in a
-build of commit e73012f, whose layout inputs equal those of R22. No release
-run has been made of these layouts. The block is not signed off, because
+build of commit e73012f, whose layout inputs equal those of R22. These
+layouts are release 1.1 (commit 4317cce): its release run rebuilt both from
+a clean clone, and the whole sign-off of each revision passed. The block is not signed off, because
 the specification's L2 bound is missed while the prediction core is busy and
 the chroma lane groups are coupled (section 6). Both stand in
 ``signoff/pending``.
