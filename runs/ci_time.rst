@@ -262,3 +262,9 @@ C9 ran on a clean clone of 9319ec1, after the release run RL2 and its
 fault check had ended, with the machine otherwise idle. It passed in 544 s
 (9.1 minutes). The bench's mutant check still lists the six survivors of
 ``tb/plan.rst`` (section Mutants) and passes sign-off's bars.
+
+C10 ran on a clean clone of d76b9b9, the record of release 1.1, after its
+release run RL4 had ended, with an empty ``HOME``, ``THREADS`` left to
+``nproc`` (15) and the machine otherwise idle. It passed in 646 s (10.8
+minutes). The mutant check lists six survivors, four of the whole draw and
+two of the control draw, and passes sign-off's bars.
